@@ -67,7 +67,7 @@ $(BUILD)/final/dlmap.v: $(BUILD)/final/dlmap.gds
 
 # every scan chain shifts a pattern through in shift mode
 .PHONY: scan_sim
-scan_sim: $(BUILD)/place/dlmap.v
+scan_sim: $(BUILD)/final/dlmap.v
 	python3 checks/scan_shift.py --netlist $< --chains $(BUILD)/place/scan_chains.txt --work $(BUILD)/scan_sim -- $(call simulate_netlist,$(BUILD)/scan_sim/files.f,scan_tb,1)
 
 # the whole sign-off of the final layout, with the project's own checks

@@ -511,8 +511,8 @@ seen to fail once on the bad input in the last column.
      - a DEF without the clusters of one region (343 um), one without the
        gates (1.17%)
    * - ``checks/scan_shift.py``
-     - a pattern shifted through all 16 chains of the placed netlist in shift
-       mode returns after exactly each chain's length
+     - a pattern shifted through all 16 chains of the final routed netlist
+       in shift mode returns after exactly each chain's length
      - a netlist with one chain cut: 735 mismatches
    * - ``checks/clock_tree.tcl``
      - core clock insertion at most 3.0 ns and skew at most 0.6 ns over every

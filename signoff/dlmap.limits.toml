@@ -86,3 +86,15 @@ max = 10
 [[goal]]
 figure = "zone_total_cycles"
 value = "bench_zone_total_cycles"
+
+# outline fixed at RTL freeze: 62% utilization with spare cells, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min = 3570000
+max = 3571200
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.58
+max = 1.62
