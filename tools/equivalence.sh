@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
-# proves a netlist of dlmap equal to the RTL of design.json
-# usage: tools/equivalence.sh NETLIST FOLDER [HINTS]
+# proves a netlist of dlmap equal to the RTL of a design file, design.json unless given
+# usage: tools/equivalence.sh NETLIST FOLDER [HINTS] [DESIGN]
 # the folder must not lie behind a symbolic link, and the inputs go one folder below it
 set -euo pipefail
 netlist=$(realpath "$1")
 work=$(realpath -m "$2")
 hints=${3:+$(realpath "$3")}
+design=$(realpath "${4:-design.json}")
 root=$(pwd)
 lib=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -13,7 +14,7 @@ libs=("$lib")
 for macro in RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist; do
   libs+=("$sram/${macro}_slow_1p08V_125C.lib")
 done
-files=$(python3 -c "import json; print(' '.join('$root/' + f for f in json.load(open('$root/design.json'))['files']))")
+files=$(python3 -c "import json, os; print(' '.join(os.path.join('$root', f) for f in json.load(open('$design'))['files']))")
 
 rm -rf "$work"
 mkdir -p "$work/in"

@@ -8,8 +8,8 @@ THREADS = 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-# synthesis of the RTL in design.json into $(1)/dlmap.v, with stages for eqcheck
-synthesize = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(GATESYN) tools/synth.tcl $(1) design.json > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
+# synthesis of the RTL in design file $(2), design.json unless given, into $(1)/dlmap.v, with stages for eqcheck
+synthesize = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(GATESYN) tools/synth.tcl $(1) $(or $(2),design.json) > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
 
 # the stock flow on the synthesized netlist, laid out by laypnr
 layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -32,8 +32,8 @@ prove = cd $(1) && $(EQCHECK) --config $(2)
 # a database as a Verilog netlist
 write_netlist = DLMAP_ODB=$(1) DLMAP_NETLIST=$(2) $(LAYPNR) -exit -no_splash flow/write_netlist.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 
-# equivalence of netlist $(1) with the RTL, worked in folder $(2) with the synthesis stages as hints
-prove_netlist = tools/equivalence.sh $(1) $(abspath $(realpath $(dir $(2))))/$(notdir $(2)) $(BUILD)/synth/stages > $(2).log 2>&1 || { tail -30 $(2).log; exit 1; }
+# equivalence of netlist $(1) with the RTL of design file $(3), design.json unless given, worked in folder $(2) with the synthesis stages as hints
+prove_netlist = tools/equivalence.sh $(1) $(abspath $(realpath $(dir $(2))))/$(notdir $(2)) $(BUILD)/synth/stages $(or $(3),design.json) > $(2).log 2>&1 || { tail -30 $(2).log; exit 1; }
 
 # zero-delay four-state simulation of a netlist with the kit's cell models
 simulate_netlist = $(POPPY) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) -f $(1) --top $(2) --seed $(3)
