@@ -270,7 +270,9 @@ Addresses are word addresses. Reset values are given in hexadecimal.
      - 0 ``frame_dropped``, 1 ``zone_truncated``, 2 ``desc_unknown`` (each
        sticky, cleared by writing 1), 3 ``sweeping`` (RO), 4 ``encoding``
        (RO), 5 ``assembling`` (RO: a frame, accepted or dropped, awaits its
-       descriptors or is being assembled), 6 reads 0, 7 reserved (0 in A0)
+       descriptors or is being assembled), 6 reads 0, 7 ``overflow`` (A1
+       only, sticky, cleared by writing 1: an IE was dropped because its
+       message would not fit the buffer)
    * - 0x04
      - ``FRAME_CTX``
      - RW
@@ -348,6 +350,9 @@ Addresses are word addresses. Reset values are given in hexadecimal.
      - 0
      - 15:0 zones swept into the banks (wraps)
 
+``STATUS.overflow`` exists from revision A1. In A0 bit 7 reads 0 and a
+write to it has no effect.
+
 ``FRAME_CTX``, ``FRAME_NUMBER`` and the header registers are read by the
 block only at an accepted frame strobe, and ``PILOT_SEED`` only at zone start.
 ``rst_ifft_n`` alone leaves every register but ``HANDOFF_MAX`` and
@@ -376,3 +381,15 @@ stated for the core cycle in which the access is performed.
   dropped.
 * A frame strobe and a descriptor transfer in the same cycle: see Frame
   strobe.
+
+Revision A1
+-----------
+
+Stepping A1 has the same ports, port timing, register addresses and ``ID``
+value as A0. Two differences are seen at the ports, and the specification
+gives both in full (Riverside-DLMAP specification, section Revision A1).
+
+* ``STATUS.overflow`` in bit 7 (see Registers).
+* In a zone whose ``FRAME_CTX.first_symbol`` was odd at its accepted frame
+  strobe, every symbol of the tone stream carries the other pilot set, so
+  its pilots and data tones sit on other subcarriers than in A0.

@@ -171,7 +171,8 @@ Pilots sit at fixed offsets of every physical cluster: 4 and 8 in a symbol
 with ``pilot_odd = 0``, 0 and 12 in one with ``pilot_odd = 1`` (IEEE
 802.16e-2005 section 8.4.6.1.2.1). In revision A0, ``pilot_odd`` is the
 parity of the symbol's index within the zone. Revision A1 takes the parity of
-the absolute symbol index, the zone's ``first_symbol`` plus ``t``.
+the absolute symbol index, the zone's ``first_symbol`` plus ``t`` (section
+Revision A1).
 
 The pilot of subcarrier ``sc`` carries ``c = (4/3)*(1 - 2*w)`` on I and
 zero on Q, where ``w`` is output ``sc - 92`` (counting from 0) of the pilot
@@ -397,7 +398,7 @@ registered overflow pulse ``msg_overflow``. A DL-MAP IE is dropped when
 DL-MAP holds at most 215 IEs (991 bytes). A UL-MAP IE is dropped when
 ``18 + 4*(m+1) > 992``, so the UL-MAP holds at most 243 (990 bytes). The
 rest of the frame is assembled as usual. Revision A1 keeps a sticky flag of
-this pulse in ``STATUS`` bit 7.
+this pulse in ``STATUS`` bit 7 (section Revision A1).
 
 DL frame prefix
 ~~~~~~~~~~~~~~~
@@ -738,19 +739,141 @@ The zone figures hold the last completed zone and clear only with
 Revision A1
 -----------
 
-Two changes belong to stepping A1 and are built from spare cells in metal and
-via layers only.
+Stepping A1 is made from A0 by a change of metal and via layers only. It
+differs from A0 in the pilot parity and the overflow flag below and in
+nothing else, so the ports, their timing, the register addresses and the
+``ID`` value are the same in both steppings.
 
-* Pilot parity from the absolute symbol index. Each lane's ``pilot_odd``
-  register takes its D input from the lane's ``symbol_parity`` net. A1 puts a
-  spare XOR of ``symbol_parity`` and the lane's ``first_symbol_odd`` register
-  in that path.
-* Message overflow flag. A spare flop holds a sticky copy of the
-  ``msg_overflow`` pulse, cleared by a write of one to ``STATUS`` bit 7 through
-  the core-side strobe ``status_wr``. Its output replaces the net
-  ``status_rsvd``, which feeds bit 7 of the ``STATUS`` read path. In A0 the
-  tie cell ``u_regs.u_status_rsvd`` drives that net to 0, and A1 moves the
-  net from the tie cell to the flop.
+Pilot parity
+~~~~~~~~~~~~
+
+In A1 a symbol's pilot set follows the parity of its absolute index in the
+frame, not of its index in the zone. Zone symbol ``t`` has the absolute index
+``first_symbol + t``, where ``first_symbol`` is the field of the frame
+context that the accepted frame strobe captured (section Frame context), and
+its ``pilot_odd`` is that index modulo 2. Only bit 0 of ``first_symbol``
+matters.
+
+A zone whose ``first_symbol`` is even is sent exactly as in A0. In a zone
+whose ``first_symbol`` is odd every symbol takes the other pilot set. Its
+pilots move to the other pair of offsets in every physical cluster, its data
+subcarriers are counted over the 12 offsets that remain (section Physical
+subcarrier of a data tone), and each pilot's value is the one that the pilot
+sequence gives for its new subcarrier. The issue order, the half of each slot
+that a symbol carries, ``tone_first`` and ``tone_last`` still follow ``t``.
+
+The table gives a zone with ``first_symbol = 1``, the usual case of a zone
+that follows the preamble. Every other physical cluster moves in the same
+way as cluster 0.
+
+.. list-table:: Pilots of a zone that starts on absolute symbol 1
+   :header-rows: 1
+
+   * - Zone symbol ``t``
+     - Absolute symbol
+     - ``pilot_odd`` in A0
+     - ``pilot_odd`` in A1
+     - Pilots of cluster 0 in A0
+     - Pilots of cluster 0 in A1
+   * - 0
+     - 1
+     - 0
+     - 1
+     - 96, 100
+     - 92, 104
+   * - 1
+     - 2
+     - 1
+     - 0
+     - 92, 104
+     - 96, 100
+   * - 2
+     - 3
+     - 0
+     - 1
+     - 96, 100
+     - 92, 104
+   * - 3
+     - 4
+     - 1
+     - 0
+     - 92, 104
+     - 96, 100
+
+In symbol 0 of this zone, subcarrier 92 carries the first data subcarrier
+of cluster 0 in A0. In A1 it carries a pilot whose ``w`` is output 0 of the
+generator, the seed's ``b10``, so it is sent as 0xD500 whatever
+``PILOT_SEED`` holds, and that data subcarrier moves to subcarrier 93.
+
+Overflow flag
+~~~~~~~~~~~~~
+
+A1 holds a sticky flag of the message buffer overflow in ``STATUS`` bit 7
+(``overflow``). Every ``msg_overflow`` pulse sets it, that is every IE that
+the message assembler drops because it would take its PDU past 992 bytes
+(section Message buffer layout). The flag stays set until a ``STATUS`` write
+with bit 7 at 1 clears it or ``rst_core_n`` is asserted, and a write with
+bit 7 at 0 leaves it as it is. When a pulse and a clearing write reach the
+flag in the same core cycle, the flag stays set. Words of kinds 00 and 11,
+words of a dropped frame and words that arrive with no frame open never set
+it.
+
+The flag is a ``clk_core`` register. Edges below are rising edges of
+``clk_core``, and a ``STATUS`` read that the core performs in the cycle
+ending at edge ``m`` returns the flag as it was before ``m``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Flag changes at
+     - First read that sees the change
+   * - the overflowing IE moves on the descriptor link at edge ``n``
+     - edge ``n + 4`` at the earliest
+     - performed in the cycle ending at edge ``n + 5``
+   * - the core performs a ``STATUS`` write with bit 7 at 1 in the cycle
+       ending at edge ``n`` (``status_wr`` is 1 in that cycle)
+     - edge ``n``
+     - performed in the cycle ending at edge ``n + 1``
+
+The word enters the link register at edge ``n``, the descriptor FIFO at
+``n + 1`` and the message assembler's element register at ``n + 2``, and
+``msg_overflow`` rises at ``n + 3``. These figures hold when the FIFO is
+empty and the assembler waits for a word. A word queued behind others is
+later by the cycles it waits in the FIFO. The core performs a write two to
+three core cycles after the register domain has registered ``reg_req``
+(section Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Flag
+   * - ``rst_core_n``
+     - cleared while the core is in reset, and 0 after it until the next
+       overflow. A pulse in flight is lost.
+   * - ``rst_ifft_n``
+     - kept
+   * - ``rst_reg_n``
+     - kept. A clearing write that the core had taken still lands, and one
+       that it had not taken is not performed.
+
+In A0 the assembler drops the IE in the same way and raises the same pulse,
+but ``STATUS`` bit 7 always reads 0 and a write to it has no effect. Firmware
+on A0 therefore cannot see an overflow in ``STATUS``.
+
+Implementation
+~~~~~~~~~~~~~~
+
+Both changes are built from spare cells (section Spare cells). In every lane
+a spare XOR of the net ``symbol_parity`` and the register
+``first_symbol_odd`` drives the D input of the register ``pilot_odd``, which
+takes ``symbol_parity`` directly in A0. A spare flop on ``clk_core`` and the
+core reset holds the overflow flag, and three spare NAND2 and an inverter
+form its next state from ``msg_overflow``, ``status_wr`` and write data bit
+7. The flop drives the net ``status_rsvd``, which feeds bit 7 of the
+``STATUS`` read path and which the tie cell ``u_regs.u_status_rsvd`` holds
+at 0 in A0.
 
 These points are kept by name through synthesis and layout: in each lane the
 net ``symbol_parity`` and the registers ``pilot_odd`` and
