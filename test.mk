@@ -15,6 +15,13 @@ model_test:
 functional:
 	$(SIGNOFF) run signoff/dlmap.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/functional
 
+# coverage and mutants of the main testbench alone, as a release counts them
+.PHONY: release_function
+release_function:
+	mkdir -p $(BUILD)/signoff_release
+	awk '/^\[/ { skip = ($$0 == "[[extra_bench]]") } !skip' signoff/dlmap.toml > $(BUILD)/signoff_release/dlmap.toml
+	$(SIGNOFF) run $(BUILD)/signoff_release/dlmap.toml --only coverage,mutants --out $(BUILD)/signoff/release_function
+
 # crossbar with every lane on one bank
 $(BUILD)/units/xbar.f: design.json
 	mkdir -p $(@D)

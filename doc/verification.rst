@@ -472,6 +472,98 @@ coincident cycle inside the window. A sweep that never crosses fails. A
 wrong outcome of the coincident cycle that is still one of the two allowed
 ones (the event winning over a ``FRAME_NUMBER`` write, say) is not caught.
 
+Coverage and mutants
+--------------------
+
+The sign-off command measures line and branch coverage of the RTL over the
+runs of both testbenches, and draws 30 mutants over all modules and 20 more
+in control logic. It must reach 90% of lines and of branches, and catch 26
+of the 30 and 14 of the 20. At a release the directed testbench counts for
+neither check, so ``dlmap_tb`` must reach every bar alone.
+
+``make release_function`` writes a copy of the sign-off configuration
+without its ``[[extra_bench]]`` table to
+``build/signoff_release/dlmap.toml`` and runs the coverage and mutants
+checks on it into ``build/signoff/release_function``. The copy keeps the
+paths of the original and is run from the project root. The target fails
+when the verdict fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbenches
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control logic
+   * - ``dlmap_tb`` alone (``make release_function``)
+     - 99.2%
+     - 98.7%
+     - 26 of 30
+     - 19 of 20
+   * - both (``make functional``)
+     - 99.2%
+     - 98.7%
+     - 26 of 30
+     - 19 of 20
+
+The directed testbench adds no line, branch or mutant to the figures of
+``dlmap_tb``. The five mutants below survive both testbenches. None of them
+changes a port in a run that keeps to the specification, so no test at the
+ports can catch them, and no run was changed for them. Four survivors over
+all modules is the most that the bar allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 22 50
+
+   * - Mutant
+     - Place
+     - Change
+     - Why no run catches it
+   * - 8
+     - ``enc_read_order``, line 73, the select of ``emit``
+     - ``turbo`` stuck at 1
+     - For the convolutional code ``kj`` and ``kq`` stay at 0 from
+       ``start``, so ``address_k`` is 0 and ``address_ok`` is 1 whenever
+       ``couples`` is not 0. ``couples`` is 24 times the block's slots, from
+       24 to 144, so ``emit`` equals ``busy`` either way.
+   * - 10
+     - ``xbar_queue`` of bank 3, line 65, gate enable of row 0, column 4
+     - bit 1 of that column's row stuck at 0
+     - The entry also loads on a write to row 2 of column 4. That overwrites
+       a waiting tone only with 17 or more tones in the queue, but the stall
+       threshold of 10 keeps every bank queue at 13 or fewer at 8 lanes. The
+       13 was measured on ``stored_count`` of each bank over one zone of
+       every ``DL_PermBase``, with an even and with an odd first symbol.
+   * - 11
+     - ``xbar``, line 289
+     - ``written_step`` is never reset
+     - ``bank_we`` is cleared by the same reset, so ``written_step`` loads 0
+       at the first core edge in reset, and a synchronous release always
+       gives such an edge. A stale count can reach ``written`` only in shift
+       mode, with a reset pulse that no core clock edge crosses.
+   * - 17
+     - ``sram_sp_512x32`` of ``u_msg_buf1``, line 17
+     - ``A_REN`` stuck at 1, so a write also loads the macro's output
+     - The message assembler reads its buffer back only after its writes,
+       and uses each word only when its own read returns it. The encoder
+       reads a buffer only while it is full, when it is no longer written.
+   * - 95
+     - ``encoder``, line 258
+     - the ``BLOCK`` case match of ``dlmap_end`` inverted
+     - ``dlmap_end`` then loads ``burst_end`` in the other states of the
+       DL-MAP burst while the condition holds. The last such cycle is in
+       ``FLUSH``, after the block's last bit has been written, and neither
+       ``slot_pointer`` nor ``sequence_done`` changes before the ``BLOCK``
+       that ends the burst, so the coded buffer receives the same value.
+
+Mutants 11 and 17 belong to classes that the sign-off sets aside (shift
+mode, and reads that no output uses), but its analysis does not settle them
+on a design of this size. Mutants 8 and 95 change no output only because of
+the instances around them (the block sizes that the encoder gives, the
+sequencer and the slot writer), which the sign-off's proof cuts out.
+
 Project checks
 --------------
 
@@ -523,3 +615,8 @@ seen to fail once on the bad input in the last column.
    * - ``make equivalence``
      - the final netlist proved equal to the RTL in func mode
      - one gate changed before ``reg_ack``, and one feeding a bank 7 queue
+
+``make release_function`` is run before a release and is not part of
+``make ci``. It failed once on a copy of the project whose testbench kept
+only the ``workload`` and ``reset_all`` runs, which catch 23 of the 30
+mutants.
