@@ -20,6 +20,16 @@ layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DLMAP_BUILD=$(abspath $(BUILD)) \
 	$(1)
 
+# steps $(2) of the stock flow on variant $(1) of the layout, worked in $(BUILD)/$(1)/layout
+layout_variant = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	OPENROAD_EXE=$(shell command -v $(LAYPNR)) \
+	NUM_CORES=$(THREADS) \
+	WORK_HOME=$(abspath $(BUILD))/$(1)/layout \
+	FLOW_VARIANT=$(1) \
+	DLMAP_BUILD=$(abspath $(BUILD)) \
+	$(2)
+
 # a database as DEF
 write_def = DLMAP_ODB=$(1) DLMAP_DEF=$(2) $(LAYPNR) -exit -no_splash flow/write_def.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 
@@ -32,8 +42,12 @@ prove = cd $(1) && $(EQCHECK) --config $(2)
 # a database as a Verilog netlist
 write_netlist = DLMAP_ODB=$(1) DLMAP_NETLIST=$(2) $(LAYPNR) -exit -no_splash flow/write_netlist.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 
-# equivalence of netlist $(1) with the RTL of design file $(3), design.json unless given, worked in folder $(2) with the synthesis stages as hints
-prove_netlist = tools/equivalence.sh $(1) $(abspath $(realpath $(dir $(2))))/$(notdir $(2)) $(BUILD)/synth/stages $(or $(3),design.json) > $(2).log 2>&1 || { tail -30 $(2).log; exit 1; }
+# equivalence of netlist $(1) with the RTL of design file $(3), design.json unless given, worked in folder $(2) with the synthesis
+# stages $(4), those of the A0 synthesis unless given, as hints
+prove_netlist = tools/equivalence.sh $(1) $(abspath $(realpath $(dir $(2))))/$(notdir $(2)) $(or $(4),$(BUILD)/synth/stages) $(or $(3),design.json) > $(2).log 2>&1 || { tail -30 $(2).log; exit 1; }
+
+# equivalence of netlist $(2) with the golden netlist $(1), worked in folder $(3), with the register names of list $(4)
+prove_netlists = tools/equivalence_netlists.sh $(1) $(2) $(abspath $(realpath $(dir $(3))))/$(notdir $(3)) $(4) > $(3).log 2>&1 || { tail -30 $(3).log; exit 1; }
 
 # zero-delay four-state simulation of a netlist with the kit's cell models
 simulate_netlist = $(POPPY) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) -f $(1) --top $(2) --seed $(3)
