@@ -7,7 +7,7 @@ SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 .PHONY: test ci model_test functional unit_test xcheck change_points early equivalence layout_signoff
 
 # quick functional tests
-test: model_test functional unit_test xcheck
+test: model_test functional unit_test xcheck benches
 
 model_test:
 	python3 -m pytest -q model/tests
@@ -21,6 +21,11 @@ release_function:
 	mkdir -p $(BUILD)/signoff_release
 	awk '/^\[/ { skip = ($$0 == "[[extra_bench]]") } !skip' signoff/dlmap.toml > $(BUILD)/signoff_release/dlmap.toml
 	$(SIGNOFF) run $(BUILD)/signoff_release/dlmap.toml --only coverage,mutants --out $(BUILD)/signoff/release_function
+
+# every run of the design's testbench and of the extra ones in the simulator, since a release leaves the extra ones out
+.PHONY: benches
+benches:
+	python3 checks/benches.py --config signoff/dlmap.toml --work $(BUILD)/benches -- $(call simulate,{files},{top},1)
 
 # crossbar with every lane on one bank
 $(BUILD)/units/xbar.f: design.json

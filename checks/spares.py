@@ -12,6 +12,11 @@ import numpy
 SPARE_NAME = re.compile(r"spare_(\d+)_(\d+)_([a-z]+)(\d+)$")
 DISTANCE_LIMIT_UM = 150.0
 SHARE_RANGE_PCT = (1.5, 3.0)
+TIE_NET = re.compile(r"spare_\d+_\d+_low\d+$")
+
+# the inputs that a change connects, per spare kind; the flop keeps its clock, reset and scan pins
+DATA_INPUTS = {"flop": ("D",), "mux": ("A0", "A1", "S"), "nand": ("A", "B"), "nor": ("A", "B"),
+               "xor": ("A", "B"), "inv": ("A",)}
 
 
 def read_lef(paths):
@@ -53,10 +58,28 @@ def read_components(path):
     return components
 
 
+def read_connections(path):
+    """Net of every (component, pin) in the NETS section of a DEF."""
+    text = Path(path).read_text()
+    section = re.search(r"\nNETS\s+\d+\s*;(.*?)\nEND NETS", text, re.S)
+    if not section:
+        raise SystemExit(f"{path}: no NETS section")
+    nets = {}
+    for record in section.group(1).split(";"):
+        head = re.match(r"\s*-\s+(\S+)", record)
+        if not head:
+            continue
+        net = head.group(1).replace("\\", "")
+        for component, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", record.split("+")[0]):
+            nets[(component.replace("\\", ""), pin)] = net
+    return nets
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed DEF of dlmap")
     parser.add_argument("--lef", nargs="+", required=True, help="standard cell LEF and macro LEFs")
+    parser.add_argument("--max-used", type=int, default=0, help="spare cells that a change may have connected")
     args = parser.parse_args()
 
     cells = read_lef(args.lef)
@@ -116,6 +139,31 @@ def main():
         faults.append(f"{count} cells lie more than {DISTANCE_LIMIT_UM:.0f} um from a spare")
     if not SHARE_RANGE_PCT[0] <= share <= SHARE_RANGE_PCT[1]:
         faults.append(f"spare share {share:.2f}% is outside {SHARE_RANGE_PCT[0]}% to {SHARE_RANGE_PCT[1]}%")
+    # a spare is used once one of its data inputs leaves its tie net
+    nets = read_connections(args.def_file)
+    used = Counter()
+    left = Counter()
+    used_names = []
+    for name, master, x, y, orient in read_components(args.def_file):
+        match = SPARE_NAME.match(name)
+        if not match or match.group(3) not in DATA_INPUTS:
+            continue
+        kind = match.group(3)
+        pins = [nets.get((name, pin)) for pin in DATA_INPUTS[kind]]
+        if any(net is None for net in pins):
+            faults.append(f"spare {name} has an unconnected input")
+        elif any(not TIE_NET.match(net) for net in pins):
+            used[kind] += 1
+            used_names.append(name)
+        else:
+            left[kind] += 1
+    print("spares used: " + (", ".join(f"{kind} {used[kind]}" for kind in sorted(used)) or "none"))
+    print("spares left: " + ", ".join(f"{kind} {left[kind]}" for kind in sorted(left)))
+    for name in sorted(used_names):
+        print(f"  used {name}")
+    if sum(used.values()) > args.max_used:
+        faults.append(f"{sum(used.values())} spare cells are connected, more than {args.max_used}")
+
     for fault in faults:
         print(f"FAIL: {fault}")
     print("FAIL" if faults else "PASS")

@@ -7,7 +7,7 @@ foreach lib $::env(DLMAP_LIBS) {
 read_def $::env(DLMAP_DEF)
 read_spef $::env(DLMAP_SPEF)
 
-set ::mode func
+set ::mode $::env(DLMAP_MODE)
 set ::clock_tree_built 1
 source $::env(DLMAP_SDC)
 write_sdc -no_timestamp $::env(DLMAP_SDC_OUT)
