@@ -2,6 +2,7 @@ BUILD ?= build
 include tools/flow.mk
 include test.mk
 include handoff.mk
+include eco/source.mk eco/layout.mk eco/checks.mk
 
 RESULTS = $(BUILD)/layout/results/ihp-sg13g2/dlmap/base
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
@@ -19,7 +20,7 @@ $(BUILD)/stamps/floorplan.sum: FORCE | $(BUILD)/synth/dlmap.v
 	@$(call fingerprint,$(BUILD)/synth/dlmap.v constraints/dlmap.sdc flow/config.mk flow/floorplan.py flow/pdn.tcl flow/hooks/keep_points.tcl flow/hooks/scan_swap.tcl flow/write_def.tcl tools/flow.mk,$(FLOORPLAN_ARGS))
 
 $(BUILD)/stamps/place.sum: FORCE | $(BUILD)/floorplan/dlmap.def
-	@$(call fingerprint,$(BUILD)/stamps/floorplan.sum flow/hooks/scan_stitch.tcl flow/hooks/spares.tcl flow/hooks/io_placement.tcl)
+	@$(call fingerprint,$(BUILD)/stamps/floorplan.sum flow/hooks/scan_stitch.tcl flow/hooks/spares.tcl flow/hooks/reset_tree.tcl flow/hooks/io_placement.tcl)
 
 $(BUILD)/stamps/cts.sum: FORCE | $(BUILD)/place/dlmap.def
 	@$(call fingerprint,$(BUILD)/stamps/place.sum flow/hooks/cts_repair.tcl flow/hooks/sram_clock_pins.tcl)
@@ -82,17 +83,31 @@ OPENROAD ?= openroad
 # Liberty of one corner: cells $(1), SRAMs $(2)
 corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_$(2).lib)
 
+CHECKS_DIR = $(BUILD)/checks
+
 # clk_core insertion delay and skew on the routed layout at corner $(1)
 check_clock_tree = DLMAP_DEF=$< DLMAP_CORNER=$(1) DLMAP_LEFS="$(LAYOUT_LEFS)" DLMAP_LIBS="$(2)" \
-	DLMAP_SDC=constraints/dlmap.sdc DLMAP_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DLMAP_SPEF=$(BUILD)/checks/$(1).spef \
-	$(OPENROAD) -no_splash -exit -threads $(THREADS) checks/clock_tree.tcl > $(BUILD)/checks/clock_tree_$(1).log 2>&1; \
-	status=$$?; sed -n '/^clk_core/,$$p' $(BUILD)/checks/clock_tree_$(1).log; [ $$status -eq 0 ] || { tail -3 $(BUILD)/checks/clock_tree_$(1).log; exit 1; }
+	DLMAP_SDC=constraints/dlmap.sdc DLMAP_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DLMAP_SPEF=$(CHECKS_DIR)/$(1).spef \
+	$(OPENROAD) -no_splash -exit -threads $(THREADS) checks/clock_tree.tcl > $(CHECKS_DIR)/clock_tree_$(1).log 2>&1; \
+	status=$$?; sed -n '/^clk_core/,$$p' $(CHECKS_DIR)/clock_tree_$(1).log; [ $$status -eq 0 ] || { tail -3 $(CHECKS_DIR)/clock_tree_$(1).log; exit 1; }
 
 .PHONY: clock_tree_check picture
 clock_tree_check: $(BUILD)/route/dlmap.def
 	mkdir -p $(BUILD)/checks
 	@$(call check_clock_tree,slow,$(call corner_libs,slow_1p08V_125C,slow_1p08V_125C))
 	@$(call check_clock_tree,fast,$(call corner_libs,fast_1p32V_m40C,fast_1p32V_m55C))
+
+# depth, insertion delay, recovery and removal of each synchronized reset on the routed layout at corner $(1)
+check_reset_tree = DLMAP_DEF=$< DLMAP_CORNER=$(1) DLMAP_LEFS="$(LAYOUT_LEFS)" DLMAP_LIBS="$(2)" \
+	DLMAP_SDC=constraints/dlmap.sdc DLMAP_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DLMAP_SPEF=$(CHECKS_DIR)/reset_$(1).spef \
+	$(OPENROAD) -no_splash -exit -threads $(THREADS) checks/reset_tree.tcl > $(CHECKS_DIR)/reset_tree_$(1).log 2>&1; \
+	status=$$?; sed -n '/^rst_/,$$p' $(CHECKS_DIR)/reset_tree_$(1).log; [ $$status -eq 0 ] || { tail -3 $(CHECKS_DIR)/reset_tree_$(1).log; exit 1; }
+
+.PHONY: reset_tree_check
+reset_tree_check: $(BUILD)/route/dlmap.def
+	mkdir -p $(BUILD)/checks
+	@$(call check_reset_tree,slow,$(call corner_libs,slow_1p08V_125C,slow_1p08V_125C))
+	@$(call check_reset_tree,fast,$(call corner_libs,fast_1p32V_m40C,fast_1p32V_m55C))
 
 picture: $(BUILD)/final/dlmap.png
 $(BUILD)/final/dlmap.png: $(BUILD)/final/dlmap.gds

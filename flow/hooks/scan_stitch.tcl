@@ -199,3 +199,5 @@ set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $listing [join $report \n]
 close $listing
 puts [join $report \n]
+
+source [file join [file dirname [info script]] reset_tree.tcl]
