@@ -20,7 +20,7 @@ BANK = (402.61, 219.77)
 MACRO_GAP = 60.0
 CORNER_CLEAR = 200.0
 CHANNEL = 100.0
-COLUMN_GAP = 30.0
+COLUMN_GAP = 60.0
 HALO = 10.0
 PIN_SIDE_HALO = 4.0
 MOUTH = 40.0
@@ -100,6 +100,13 @@ def channels(width, height):
     return [(west_x, y + BANK[1], width, y + BANK[1] + CHANNEL) for y in (height - pair, 0.0)]
 
 
+def column_gaps(width, height):
+    """The gap between the bank columns beside each bank pair, as (x1, y1, x2, y2)."""
+    east_x = width - BANK[0]
+    pair = 2 * BANK[1] + CHANNEL
+    return [(east_x - COLUMN_GAP, y, east_x, y + pair) for y in (height - pair, 0.0)]
+
+
 def halo(macro):
     """Hard blockage around a macro, narrow on its pin side."""
     _, _, x, y, orientation, w, h = macro
@@ -172,6 +179,9 @@ def write_macros(path, plan, width, height):
         x1, y1, x2, y2 = halo(macro)
         x1, y1 = max(x1, 0.0), max(y1, 0.0)
         x2, y2 = min(x2, width), min(y2, height)
+        lines.append(f"blockage $block {snap(x1)} {snap(y1)} {snap(x2)} {snap(y2)} 0")
+    lines += ["", "# the gap between the bank columns is a routing channel only"]
+    for x1, y1, x2, y2 in column_gaps(width, height):
         lines.append(f"blockage $block {snap(x1)} {snap(y1)} {snap(x2)} {snap(y2)} 0")
     lines += ["", "# channel mouths stay free for the crossbar's wires"]
     for x1, y1, x2, y2 in channels(width, height):
