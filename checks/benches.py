@@ -81,7 +81,8 @@ def main():
             played += 1
             print(f"{'pass' if passed else 'FAIL'} {top} {plusarg} ({time.time() - start:.1f} s)")
             if not passed:
-                failures.append(f"{top} {plusarg}: {lines[-1] if lines else 'no output'}")
+                errors = [text.strip() for text in lines if "ERROR" in text or "BENCH FAIL" in text]
+                failures.append(f"{top} {plusarg}: {(errors or lines or ['no output'])[0]}")
 
     for failure in failures:
         print(f"FAIL: {failure}")

@@ -266,8 +266,27 @@ dict for {lane edit} $lane_edits {
     move $flop D $output
 }
 
-# the flop takes over status_rsvd from the tie cell, and its scan successor follows it there
-move $tie L_LO NULL
+# the flop takes over status_rsvd from the tie cell, and its scan successor follows it there. the tie
+# cell becomes one more tie of the cluster's spare inputs, because sign-off counts a cell with no
+# connection left as removed.
+set tie_load {}
+foreach kind {mux nor} {
+    foreach spare [free_spares $cluster $kind] {
+        if {$tie_load eq ""} {
+            set tie_load [lindex [lmap iterm [$spare getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+        }
+    }
+}
+if {$tie_load eq ""} {
+    error "eco: cluster $cluster has no free spare input for the tie cell"
+}
+set tie_index 0
+while {[$block findNet "spare_${cluster}_low$tie_index"] ne "NULL"} {
+    incr tie_index
+}
+set tie_net [new_net "spare_${cluster}_low$tie_index"]
+move $tie L_LO $tie_net
+move [$tie_load getInst] [[$tie_load getMTerm] getName] $tie_net
 move $flag Q $status_rsvd
 foreach iterm [$chain getITerms] {
     move [$iterm getInst] [[$iterm getMTerm] getName] $status_rsvd
@@ -354,6 +373,7 @@ foreach {role inst} [list flag $flag clear $clear hold $hold next $next invert $
     note "    $role [$inst getName]"
 }
 note "  u_regs.status_rsvd takes the scan load of $chain_name"
+note "  u_regs.u_status_rsvd ties [[$tie_load getInst] getName]/[[$tie_load getMTerm] getName] on [$tie_net getName]"
 
 # the A1 register that the spare flop stands for, which the equivalence proof pairs by name
 set registers [open $::env(DLMAP_REGISTERS) w]

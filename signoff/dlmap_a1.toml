@@ -86,11 +86,12 @@ reason = "the core's synchronized reset also clears the register side's acknowle
 # the extra rules take over an hour on this die and a release leaves them out above 10,000 cells
 extra_rules = false
 
-# revision A1 is a metal-only change of the routed A0 database
+# revision A1 is a metal-only change of the routed A0 database. the ECO may change Metal1 to Metal5 and
+# Via1 to Via4, where the signal routing and its pin access lie; the grid layers above stay as they are.
 [frozen]
 start = "build/final/dlmap.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "stepping A1 reconnects spare cells of A0 in the signal routing layers and their vias only"
 
 [[goal]]
