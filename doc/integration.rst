@@ -11,10 +11,12 @@ specification, section Floorplan and clocking).
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final layout into
-``build/handoff``, rebuilding the layout first when the RTL or a flow input
-has changed. The timing and parasitic views come in one file for each of
-the corners ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+``make handoff`` writes the views of the final layout of each revision into
+``build/handoff/a0`` and ``build/handoff/a1``, rebuilding a layout first
+when the RTL, a patch or a flow input has changed. The timing and parasitic
+views come in one file for each of the corners ``slow_1p08V_125C``,
+``typ_1p20V_25C`` and ``fast_1p32V_m40C``, and the constraints in one file
+for each mode.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +34,8 @@ the corners ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
      - abstract with the outline, signal pins, ``VDD`` and ``VSS`` on
        TopMetal1, and obstructions on Metal1 to TopMetal1
      - ``write_abstract_lef`` on the final layout
-   * - ``dlmap.sdc``
-     - functional constraints as signed off, resolved to plain SDC with
+   * - ``dlmap_func.sdc``, ``dlmap_shift.sdc``
+     - the constraints of each mode as signed off, resolved to plain SDC with
        propagated clocks and the port budgets referenced to a register
        clock pin of the netlist
      - the block's constraints read over the built tree with the slow
@@ -58,8 +60,7 @@ shift from the netlist and SPEF. Path exceptions between clocks bound paths
 inside the block and are not in the views. The arcs carry no on-chip
 variation derate, so the chip's own 5% derates apply to them as to any
 cell. A clock to output then agrees with flat timing of the block within
-2 ps at the slow and fast corners. All views describe revision A0 until the
-A1 database is signed off.
+2 ps at the slow and fast corners.
 
 Outline and pins
 ----------------
@@ -107,9 +108,8 @@ run north-south over the whole core, 2.2 um wide at a pitch of 75.6 um for
 each net. The first ``VSS`` strap is centred 13.6 um from the core's west
 edge and each ``VDD`` strap 8.2 um east of a ``VSS`` strap, which gives 32
 ``VSS`` and 31 ``VDD`` straps over the full core height. Short pieces of
-both nets also stand between the two bank columns (core x 1,938.50 and
-1,947.62 um), and one ``VDD`` piece at core x 447.38 um beside
-``u_ctc_buf``. The block has no ring and puts nothing on TopMetal2.
+both nets also stand in the gap between the two bank columns, and one
+``VDD`` piece beside ``u_ctc_buf``. The LEF view gives their places. The block has no ring and puts nothing on TopMetal2.
 
 The chip must provide east-west TopMetal2 straps across the block and via
 them onto the TopMetal1 straps. TopMetal2 lines must keep 5 um apart where
@@ -268,3 +268,35 @@ A0. The change points are these, kept by name in the A0 netlist and layout.
 The register map gains the sticky flag in ``STATUS`` bit 7, which reads 0
 in A0. Pilots of a zone that starts on an odd absolute symbol swap sets in
 A1. Nothing else changes at the ports.
+
+For integration, A1 is a drop-in replacement of A0. The GDS, LEF, pins,
+outline, supplies and clock tree are those of A0, and the netlist differs in
+the connections of 13 spare cells and one tie cell. The timing views and
+SPEF of A1 differ from A0's only on the changed nets, the new paths into
+``pilot_odd`` and into the flag, and the scan chain through the flag's
+flop, which keeps its length and order. The chip's timing must still be
+read with A1's views, and its LVS with A1's netlist.
+
+For firmware, the changes are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0
+     - A1
+   * - ``STATUS`` bit 7
+     - reads 0, writes ignored
+     - sticky overflow flag, set when a descriptor stream would overflow
+       the message buffer, cleared by writing 1, kept by writing 0
+   * - pilot set of a symbol
+     - parity of its index in the zone
+     - parity of its absolute index in the frame
+   * - zone starting on an odd symbol
+     - pilots as for an even start
+     - pilot sets swapped against A0
+
+Firmware that must run on both revisions can tell them apart by ``STATUS``
+bit 7 only after an overflow, because ``ID`` is the same. Where the MAC's
+pilot plan depends on the revision, the revision has to be known to the
+MAC from the board or chip identification, not from this block.

@@ -997,22 +997,22 @@ core's lower-left corner.
      - MX
      - south edge, below ``u_coded_buf0``
    * - ``u_bank0``
-     - 1,523.98
+     - 1,493.98
      - 1,258.21
      - R0
      - west bank column, north pair, above the channel
    * - ``u_bank1``
-     - 1,523.98
+     - 1,493.98
      - 938.44
      - MX
      - west bank column, north pair, below the channel
    * - ``u_bank2``
-     - 1,523.98
+     - 1,493.98
      - 319.77
      - R0
      - west bank column, south pair, above the channel
    * - ``u_bank3``
-     - 1,523.98
+     - 1,493.98
      - 0.00
      - MX
      - west bank column, south pair, below the channel
@@ -1045,7 +1045,7 @@ units there, and placement follows their connections. ``u_msg_buf1`` starts
 200 um east of the corner, so the south-west corner stays free for the core
 clock and reset entry.
 
-The banks form two columns 30 um apart, the east one flush with the core's
+The banks form two columns 60 um apart, the east one flush with the core's
 east edge. In each column a facing pair sits at the north edge and another
 at the south edge, one bank in R0 above a 100 um channel and one in MX below
 it, so all four banks of a channel face it with their pins. The channel is
@@ -1053,8 +1053,12 @@ meant for the write registers and read capture registers of its banks,
 which connect straight to the bank pins. The gap of 398.90 um between the
 north and south pairs (core y 539.54 to 938.44 um) holds the tone pins and
 is left for the read side's output stage. The banks block Metal1 to Metal4,
-so the write buses from the crossbar reach the east column on Metal5 and
-through the channels.
+so the write buses from the crossbar reach the east column on Metal5, through
+the channels and down the gap between the columns. That gap is a routing
+channel only. At 30 um it overflowed in global routing with the crossbar
+wires of ``u_bank6`` and ``u_bank7`` on their way from the middle band to
+the south channel, so it was widened to 60 um and closed to placement
+beside both bank pairs.
 
 Every macro has a hard halo of 10 um, narrowed to 4 um on its pin side and
 cut off at the core edge. Soft placement blockages reach 40 um either side
@@ -1069,33 +1073,29 @@ wires. Coordinates are in um from the core's lower-left corner.
      - y
      - Kind
    * - north channel
-     - 1,523.98 to 2,359.20
+     - 1,493.98 to 2,359.20
      - 1,158.21 to 1,258.21
      - between ``u_bank0``, ``u_bank4`` and ``u_bank1``, ``u_bank5``
    * - south channel
-     - 1,523.98 to 2,359.20
+     - 1,493.98 to 2,359.20
      - 219.77 to 319.77
      - between ``u_bank2``, ``u_bank6`` and ``u_bank3``, ``u_bank7``
    * - north channel mouth
-     - 1,483.98 to 1,563.98
+     - 1,453.98 to 1,533.98
      - 1,158.21 to 1,258.21
      - soft placement blockage
    * - south channel mouth
-     - 1,483.98 to 1,563.98
+     - 1,453.98 to 1,533.98
      - 219.77 to 319.77
      - soft placement blockage
-   * - strip between the bank columns
-     - 1,936.59 to 1,946.59
-     - 0.00 to 1,477.98
-     - open to placement between the column halos
+   * - gap between the bank columns
+     - 1,896.59 to 1,956.59
+     - 0.00 to 539.54 and 938.44 to 1,477.98
+     - hard placement blockage beside each bank pair
 
-At both ends of the strip between the bank columns, the last 78 um beside
-``u_bank3`` and ``u_bank7`` and beside ``u_bank0`` and ``u_bank4`` lie more
-than 150 um from every spare cell, up to 229 um at the core edge. No cell is
-placed there, and the cells that the strip holds elsewhere lie within 125 um
-of a spare. Global routing leaves
-56 gcell edges over their adjusted capacity, all with free tracks, and
-detailed routing has no violation.
+Every placed cell lies within 150 um of a spare cell. Global routing ends
+with no gcell edge over its adjusted capacity, and detailed routing has no
+violation (run record closure-a0).
 
 Pins
 ~~~~
@@ -1167,10 +1167,9 @@ Power grid
 
 On the frozen outline 32 ``VSS`` and 31 ``VDD`` straps run the full height
 of the core, the last ``VSS`` strap at core x 2,357.20 um. Grid generation
-also leaves short TopMetal1 pieces in the 30 um gap between the bank
-columns, four of each net, one beside each row of banks (``VDD`` at core x
-1,938.50 um, ``VSS`` at 1,947.62 um), and one ``VDD`` piece at core x
-447.38 um beside ``u_ctc_buf``. The pieces are part of the supply pins.
+also leaves short TopMetal1 pieces in the gap between the bank columns,
+beside each row of banks, and one ``VDD`` piece beside ``u_ctc_buf``. The
+pieces are part of the supply pins.
 
 There is no ring. Metal5 carries no straps outside the SRAMs, because they
 would run along the Metal1 rails and block the channels. Both TopMetal
@@ -1223,11 +1222,12 @@ full.
 The trunk runs from the port to the first branch of the tree. Its nets get a
 rule of double width and double spacing and are routed on Metal4 and Metal5,
 like every clock net above the leaves. On the frozen outline the trunk is
-three ``sg13g2_inv_8`` stages, one at the corner and two near (495, 359) um
-and (1,104, 832) um from the core's lower-left corner. It branches four
-ways at the last one, between the coded buffers. The routed tree has 2,557
-nets and 10,061 sinks, 13 of them SRAM clock pins. The figures below are the
-clock-tree check's on the layout of the whole sign-off run, with extracted
+three stages, an ``sg13g2_inv_4`` at the corner, an ``sg13g2_inv_8`` near
+(501, 272) um and an ``sg13g2_buf_16`` near (929, 726) um from the core's
+lower-left corner, between the coded buffers, where it branches four ways.
+The routed tree has 2,627 nets and 10,057 sinks, 13 of them SRAM clock pins.
+The figures below are the clock-tree check's on the layout of the whole
+sign-off run (closure-a0), with extracted
 capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one.
 
 .. list-table::
@@ -1238,13 +1238,13 @@ capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one.
      - Insertion (ns)
      - Skew (ns)
    * - slow
-     - 1.605
-     - 2.144
-     - 0.539
+     - 1.514
+     - 1.974
+     - 0.459
    * - fast
-     - 0.668
-     - 0.913
-     - 0.245
+     - 0.652
+     - 0.835
+     - 0.183
 
 The tree builder clusters at most 8 sinks on a leaf net, which is the fanout
 limit of the Liberty files, and works to a skew target of 0.15 ns and a slew
@@ -1299,6 +1299,60 @@ core reset from the nearest reset leaf, has its D input tied low and is
 stitched into a core chain. Spare gates and tie cells are held against
 removal and sizing. Revision A1 must release that
 hold on a cell before it connects it, and set it again after.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+Each synchronized reset leaves its synchronizer through the ``scan_mode``
+bypass mux and reaches its flops through a balanced buffer tree. The tree is
+built at the first global placement, after the spare cells join the core
+reset and before any repair. Its loads are cut into groups of at most 8 by
+recursive bisection of the longer side, each group gets a buffer at its
+centre (an inverter for the four logic loads that take the core reset
+inverted), and the buffers are grouped the same way up to the mux, so every
+load sits at the same depth. Buffers are ``sg13g2_buf_4`` or ``_8``, the
+smallest that keeps its output slew within 0.3 ns at the slow corner. The
+tree's cells and nets are held against later repair, which otherwise
+rebuilds the net as a chain toward its worst recovery endpoint. The
+synchronizers stay where placement puts them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Loads
+     - Depth
+     - Insertion, slow (ns)
+     - Recovery, slow (ns)
+     - Removal, fast (ns)
+   * - ``u_rst_core``
+     - 1,142
+     - 4
+     - 0.844 to 1.561
+     - +5.014
+     - +0.449
+   * - ``u_rst_zone``
+     - 754
+     - 4
+     - 0.849 to 1.401
+     - +5.234
+     - +0.466
+   * - ``u_rst_ifft_zone``
+     - 46
+     - 2
+     - 0.597 to 0.877
+     - +9.385
+     - +0.371
+   * - ``u_rst_reg``
+     - 36
+     - 2
+     - 0.519 to 0.592
+     - +18.559
+     - +0.335
+
+Insertion runs from the synchronizer's output to each load. The figures are
+the reset-tree check's on the layout of the whole sign-off run
+(reset-tree), with extracted capacitance scaled as for the clock tree.
 
 Scan
 ~~~~

@@ -564,12 +564,236 @@ on a design of this size. Mutants 8 and 95 change no output only because of
 the instances around them (the block sizes that the encoder gives, the
 sequencer and the slot writer), which the sign-off's proof cuts out.
 
+Revision A1
+-----------
+
+Revision A1 is verified on the source tree that ``make a1_source`` writes in
+``build/a1/src``, which is the frozen tree with the RTL, model and testbench
+patches of the ECO applied. In that tree ``model/gen_cases_a1.py`` writes
+every run at revision A1 into ``build/a1/src/tests/cases``. These are the
+twelve runs of the design's testbench, with the same events as in A0, and
+four runs of A1's own. The patched ``dlmap_tb`` reads its vectors from that
+folder, so the twelve runs compare A1's tone stream and ``STATUS`` with the
+A1 model. A0 and A1 vectors differ in the tones of every zone whose
+``first_symbol`` is odd and in ``STATUS`` bit 7. The patched
+``dlmap_directed_tb`` adds a sweep of a ``STATUS`` access across the setting
+of the overflow flag.
+
+The A1 sign-off configuration runs the twelve runs as the design's testbench
+and the benches below as extra testbenches, each with the timescale
+1ns/1ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Files
+     - Runs
+   * - ``dlmap_directed_tb``
+     - ``build/a1/src/tb/link_rules.sv``,
+       ``build/a1/src/tb/dlmap_directed_tb.sv``
+     - ``reset_reg_sweep``, ``reset_core_sweep``, ``strobe_write``,
+       ``context_write``, ``status_clear``, ``handoff_clear``,
+       ``a1_flag_sweep``
+   * - ``dlmap_tb``
+     - ``build/a1/src/tb/link_rules.sv``,
+       ``build/a1/src/tb/tone_scoreboard.sv``,
+       ``build/a1/src/tb/dlmap_tb.sv``
+     - ``a1_parity_odd``, ``a1_parity_even``, ``a1_flag``,
+       ``a1_flag_resets``
+
+A1 runs
+~~~~~~~
+
+Every run was played on the A0 RTL with the A1 vectors, and the last column
+gives the first error that it printed there. All twelve runs of the design's
+testbench fail on A0 in the same way, at tone 92 of the first zone with an
+odd ``first_symbol`` (0xD500 expected, a data tone received).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 28 24
+
+   * - Run
+     - Drives
+     - Checks beyond the tone stream
+     - On A0
+   * - ``a1_parity_odd``
+     - six frames with ``first_symbol`` 1, 3, 255, 7, 129 and 5 over every
+       coding, random ``tone_ready`` and a ``PILOT_SEED`` change. Right after
+       each strobe ``FRAME_CTX`` is written with the other parity.
+     - ``ZONE_INFO``, pilot sets taken from the ``first_symbol`` latched at
+       the strobe
+     - fails: zone 0 tone 92 got 0xE9E9, expected 0xD500
+   * - ``a1_parity_even``
+     - the same with ``first_symbol`` 0, 2, 254, 6, 128 and 4
+     - ``ZONE_INFO``, even zones sent exactly as in A0
+     - passes, as the specification requires
+   * - ``a1_flag``
+     - a frame with 215 DL-MAP and 243 UL-MAP IEs, overflow by UL-MAP IEs
+       read while the frame is still open, writes of 0x00, 0x7F, 0xFFFFFF7F
+       and 0x80, overflow by DL-MAP IEs with a reserved word, overflowing
+       words of a dropped frame and with no frame open, then one more
+       overflow
+     - flag 0 at the limit, set by either map, kept by writes with bit 7 at
+       0, cleared alone by a write of 0x80 with ``desc_unknown`` kept, never
+       set by discarded words
+     - fails: ``STATUS`` reads 0x20, expected 0xA0, with the frame open
+   * - ``a1_flag_resets``
+     - an overflow, then ``rst_reg_n`` alone with an ``ID`` read after it,
+       ``rst_ifft_n`` alone in mid-zone and ``rst_core_n`` alone, then an
+       overflow after the core reset
+     - flag kept through ``rst_reg_n`` and ``rst_ifft_n``, 0 after
+       ``rst_core_n``, set again afterwards
+     - fails: ``STATUS`` reads 0x02, expected 0x82, before and after
+       ``rst_reg_n``
+   * - ``a1_flag_sweep``
+     - a ``STATUS`` read or write of 0x80 against an overflowing IE, see
+       below
+     - the outcome of every trial, the coincident cycle included
+     - fails: read of ``STATUS`` 11 core cycles from the overflow, bit 7 is
+       0, expected 1
+
+The zones of ``a1_flag`` and ``a1_flag_resets`` all have an even
+``first_symbol``, so that on A0 these runs fail on the flag and not on the
+tones.
+
+Overflow flag sweep
+~~~~~~~~~~~~~~~~~~~
+
+``a1_flag_sweep`` opens a frame and sends 215 DL-MAP IEs, which fill the
+DL-MAP without overflow. Each trial then sends one more DL-MAP IE, which
+raises ``msg_overflow``, into an idle descriptor link. The frame stays open
+through all trials and is closed at the end, after which no further setting
+of the flag is accepted.
+
+The testbench numbers the rising edges of ``clk_core``. It takes the edge
+``n`` at which the IE moves on the link from the falling edges before it,
+and the edge that follows the ``clk_reg`` edge registering ``reg_req`` from
+the rising edges before that ``clk_reg`` edge, so that no count is read in
+the time step in which it changes. The figures below come from the
+Riverside-DLMAP specification, sections Revision A1 and Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Rising ``clk_core`` edge
+   * - the flag sets (``S``)
+     - ``n + 4``
+   * - the core performs the access (``A``), at the end of its cycle
+     - the third after the ``clk_reg`` edge that registers ``reg_req``
+
+A read performed at ``A`` returns the flag as it was before ``A``, and a
+write of one at ``A = S`` leaves the flag set. With ``d = A - S`` the
+expected outcomes are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - ``d <= 0``
+     - ``d >= 1``
+   * - read of ``STATUS``, bit 7
+     - 0
+     - 1
+   * - write of 0x80, bit 7 read afterwards
+     - 1
+     - 0
+
+The access request rises at the first falling ``clk_reg`` edge after 12 core
+cycles of the trial, and the IE is placed 0 to 20 core cycles into it. Every
+offset is tried with a read and with a write, at four phases of the register
+clock. Each phase delays the trial by one more ``clk_reg`` cycle, which moves
+the register clock 4.6 ns against the core clock. That makes 168 trials, 8 of
+them with ``d = 0``. Over the four phases together, ``d`` from -2 to 2
+must be seen for reads and for writes, or the run fails. The rule is on the
+phases together because the four-state simulator orders the two clocks'
+events differently and skips a distance at two of the phases.
+
+A request and an event in the same core cycle cannot be told from one
+another at the ports, as for the sweeps above, so the read half of the sweep
+checks the set latency against the access latency, and the write half then
+checks the outcome at ``d = 0``. A flag that the clear wins fails only at
+``d = 0``, and a set one cycle late fails at ``d = 1`` for both reads and
+writes.
+
+Bad inputs
+~~~~~~~~~~
+
+Each A1 check was also run on the A1 RTL with one fault put in by hand. Each
+fault failed the runs below and passed the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Runs that failed
+     - First error
+   * - clear wins over a set in the same cycle
+     - ``a1_flag_sweep``
+     - write of one to ``STATUS`` 0 core cycles from the overflow: bit 7 is
+       0, expected 1 (once at each phase)
+   * - flag set one cycle late
+     - ``a1_flag_sweep``
+     - read of ``STATUS`` 1 core cycles from the overflow: bit 7 is 0,
+       expected 1
+   * - any ``STATUS`` write clears the flag
+     - ``a1_flag``
+     - ``STATUS`` reads 0x02, expected 0x82, after a write of 0
+   * - flag without the core reset
+     - ``a1_flag_resets``
+     - ``STATUS`` reads 0x80, expected 0, after ``rst_core_n``
+   * - flag cleared by ``rst_ifft_n``
+     - ``a1_flag_resets``
+     - ``STATUS`` reads 0x02, expected 0x82, after ``rst_ifft_n``
+   * - flag cleared by ``rst_reg_n``
+     - ``a1_flag_resets``
+     - ``STATUS`` reads 0x02, expected 0x82, after ``rst_reg_n``
+   * - parity from bit 1 of ``first_symbol``
+     - ``a1_parity_odd``, ``a1_parity_even``, ``a1_flag``,
+       ``a1_flag_resets``
+     - in ``a1_parity_even``, zone 1 tone 92 got 0xD500, expected 0x17E9
+   * - parity from the live ``FRAME_CTX`` in place of the frame's context
+     - ``a1_parity_odd``, ``a1_parity_even``
+     - in ``a1_parity_even``, zone 0 tone 92 got 0xD500, expected 0xE917
+
+The model tests of the A1 tree (``model/tests/test_gen_cases_a1.py``) check
+that every zone of ``a1_parity_odd`` differs between the revisions and none of
+``a1_parity_even`` does, that the two flag runs differ from A0 in
+``STATUS`` bit 7 alone, and that the twelve runs keep the events of A0. In
+that tree ``test_generated_cases_are_current`` fails, because
+``tests/cases`` holds the A1 vectors.
+
+Run times
+~~~~~~~~~
+
+The sign-off command plays the extra testbenches in its coverage and
+mutant checks, and a release leaves them out, so ``make a1_benches`` plays
+every run of every testbench of the A1 configuration in the four-state
+simulator as well. In Verilator the four A1 runs of ``dlmap_tb``
+take 10 to 12 s of simulation together and the seven runs of
+``dlmap_directed_tb`` about 7 s, of which ``a1_flag_sweep`` takes about 1 s.
+The twelve runs of the design's testbench take 24 to 28 s on A1.
+
+Not covered
+~~~~~~~~~~~
+
+* A pulse in flight when ``rst_core_n`` falls, which the specification
+  gives as lost.
+* A clearing write cut by ``rst_reg_n``. The register reset sweep covers a
+  cut write of ``BSID_LO`` only.
+* The specification gives the access latency of the register port as two to
+  three core cycles. The sweep uses the exact edge above, and its read half
+  confirms it against the flag's own figures.
+
 Project checks
 --------------
 
 The sign-off command judges the design, and a few short scripts of the
-project cover what it does not measure. Each is run by ``make ci`` and was
-seen to fail once on the bad input in the last column.
+project cover what it does not measure. Each is run by ``make ci`` and
+``make signoff``, the A1 ones on A1 as well (``make a1``), and was seen to
+fail once on the bad input in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -615,6 +839,31 @@ seen to fail once on the bad input in the last column.
    * - ``make equivalence``
      - the final netlist proved equal to the RTL in func mode
      - one gate changed before ``reg_ack``, and one feeding a bank 7 queue
+   * - ``checks/reset_tree.tcl``
+     - depth, insertion, recovery and removal of each synchronized reset's
+       tree at the slow and fast corners, every tree net routed
+     - a copy of the routed layout with the wires of one leaf net of the core
+       reset removed: "rst_core_tree_1_1 has no wires"
+   * - ``checks/benches.py``
+     - every run of the design's testbench and of each extra testbench of a
+       configuration ends in BENCH PASS in the four-state simulator, which a
+       release needs because it leaves the extra testbenches out
+     - the A1 benches and vectors on the A0 RTL: 7 of 23 runs passed, the
+       first failing at tone 92 of the first odd zone
+   * - ``checks/gds_xor.py``
+     - the A0 and A1 GDS equal on every layer through Cont, and the metal and
+       via layers that differ, with their shape counts
+     - a copy of the A0 GDS with one ``sg13g2_nand2_1`` moved by one site:
+       Activ, GatPoly, Cont and pSD differ
+   * - ``checks/spares.py --max-used``
+     - on A1, the spare cells used and left, at most the 13 that the ECO
+       connects
+     - the A1 DEF held to none used: "13 spare cells are connected"
+   * - ``make a1_equivalence``
+     - the patched RTL proved equal to its synthesis, and A1's final netlist
+       proved equal to that synthesis
+     - the A0 final netlist against the A1 synthesis: no relation found, so
+       the proof fails
 
 ``make release_function`` is run before a release and is not part of
 ``make ci``. It failed once on a copy of the project whose testbench kept
