@@ -43,21 +43,21 @@ $(HANDOFF)/$(1)/dlmap.v: $(2)/dlmap.v
 
 $(HANDOFF)/$(1)/dlmap.lef: $(2)/dlmap.gds flow/write_abstract.tcl
 	mkdir -p $$(@D) $(HANDOFF)/work/$(1)
-	$$(call run_layout_script,flow/write_abstract.tcl,$(HANDOFF)/work/$(1)/dlmap.lef.log,DLMAP_DEF=$(2)/dlmap.def DLMAP_LEFS="$(LAYOUT_LEFS)" DLMAP_LEF=$$@)
+	$$(call run_layout_script,flow/write_abstract.tcl,$(HANDOFF)/work/$(1)/dlmap.lef.log,DLMAP_DEF=$(2)/dlmap.def DLMAP_LEFS="$$(LAYOUT_LEFS)" DLMAP_LEF=$$@)
 
 $(HANDOFF)/$(1)/dlmap_%.spef: $(2)/dlmap.gds flow/write_parasitics.tcl
 	mkdir -p $$(@D) $(HANDOFF)/work/$(1)
-	DLMAP_DEF=$(2)/dlmap.def DLMAP_LEFS="$(LAYOUT_LEFS)" DLMAP_CAP_SCALE=$$(cap_scale_$$*) DLMAP_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DLMAP_SPEF=$$@ \
-	$(OPENROAD) -no_splash -exit -threads $(THREADS) flow/write_parasitics.tcl > $(HANDOFF)/work/$(1)/dlmap_$$*.spef.log 2>&1 || { tail -20 $(HANDOFF)/work/$(1)/dlmap_$$*.spef.log; exit 1; }
+	DLMAP_DEF=$(2)/dlmap.def DLMAP_LEFS="$$(LAYOUT_LEFS)" DLMAP_CAP_SCALE=$$(cap_scale_$$*) DLMAP_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DLMAP_SPEF=$$@ \
+	$$(OPENROAD) -no_splash -exit -threads $(THREADS) flow/write_parasitics.tcl > $(HANDOFF)/work/$(1)/dlmap_$$*.spef.log 2>&1 || { tail -20 $(HANDOFF)/work/$(1)/dlmap_$$*.spef.log; exit 1; }
 
 # one corner a session, because with several loaded every view takes the slow clock-to-output
 $(HANDOFF)/$(1)/dlmap_%.lib: $(HANDOFF)/$(1)/dlmap_%.spef $(HANDOFF)/work/undriven.sdc flow/write_timing_model.tcl
-	$$(call run_layout_script,flow/write_timing_model.tcl,$(HANDOFF)/work/$(1)/dlmap_$$*.lib.log,DLMAP_DEF=$(2)/dlmap.def DLMAP_LEFS="$(LAYOUT_LEFS)" \
+	$$(call run_layout_script,flow/write_timing_model.tcl,$(HANDOFF)/work/$(1)/dlmap_$$*.lib.log,DLMAP_DEF=$(2)/dlmap.def DLMAP_LEFS="$$(LAYOUT_LEFS)" \
 	  DLMAP_LIBS="$$(call corner_libs,$$*,$$(sram_corner_$$*))" DLMAP_SPEF=$$< DLMAP_SDC=$(HANDOFF)/work/undriven.sdc DLMAP_CORNER=$$* DLMAP_LIB=$$@)
 
 # constraints of each mode as signed off, with the port budgets resolved against the slow corner's tree
 $(HANDOFF)/$(1)/dlmap_%.sdc: $(HANDOFF)/$(1)/dlmap_slow_1p08V_125C.spef constraints/dlmap.sdc flow/write_constraints.tcl
-	$$(call run_layout_script,flow/write_constraints.tcl,$(HANDOFF)/work/$(1)/dlmap_$$*.sdc.log,DLMAP_DEF=$(2)/dlmap.def DLMAP_LEFS="$(LAYOUT_LEFS)" \
+	$$(call run_layout_script,flow/write_constraints.tcl,$(HANDOFF)/work/$(1)/dlmap_$$*.sdc.log,DLMAP_DEF=$(2)/dlmap.def DLMAP_LEFS="$$(LAYOUT_LEFS)" \
 	  DLMAP_LIBS="$$(call corner_libs,slow_1p08V_125C,slow_1p08V_125C)" DLMAP_SPEF=$$< DLMAP_SDC=constraints/dlmap.sdc DLMAP_MODE=$$* DLMAP_SDC_OUT=$$@)
 endef
 
