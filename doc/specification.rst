@@ -945,8 +945,9 @@ or 2,156,567 um2 with the macros. At 62% that needs 3,478,334 um2, which is
      - (0, 0)
      - 3,570,610
 
-The frozen layout places 1,080,412 um2 of standard cells, so cells and
-macros fill 2,156,633 um2, or 61.85% of the core.
+The frozen layout places 1,081,368 um2 of standard cells, so cells and
+macros fill 2,157,589 um2, or 61.88% of the core, before the clock tree and
+repair.
 
 The RTL was frozen at commit df8e007, and this outline with it. A later
 change of the RTL needs a reason from a sign-off report, a review or a
@@ -1290,10 +1291,10 @@ placement hook ``flow/hooks/spares.tcl`` places them as fixed rows.
    * - ``sg13g2_tielo``
      - 3, each tying up to 8 inputs
 
-The frozen layout has 112 clusters, 4 of them added for reach, with 1,680
-cells and 22,760 um2. That is 2.11% of the 1,080,412 um2 of standard cells
-at placement and 2.03% of the 1,121,941 um2 after the clock tree and
-routing. The farthest cell lies 124.8 um from a spare cell. The spare flop
+The frozen layout has 108 clusters, all on the grid, with 1,620 cells and
+21,947 um2. That is 2.03% of the 1,081,368 um2 of standard cells at
+placement and 1.95% of the 1,123,164 um2 after the clock tree and routing.
+The farthest cell lies 102.2 um from a spare cell. The spare flop
 takes ``clk_core`` and joins a leaf of the tree, takes ``scan_en`` and the
 core reset from the nearest reset leaf, has its D input tied low and is
 stitched into a core chain. Spare gates and tie cells are held against

@@ -90,3 +90,33 @@ the standard-cell area with macros, from the placed or routed database.
      - 0
      - 2,200,432 (63%)
      - ``signoff-a0.rst``
+   * - reset-tree
+     - 2c28f9c
+     - GDS
+     - +0.341 (sign-off)
+     - 0.00
+     - +0.083 (shift, fast)
+     - 40
+     - 0
+     - not recorded
+     - ``reset-tree.rst``
+   * - closure-a0
+     - 18fe1e6
+     - GDS, whole sign-off PASS
+     - +0.408 (sign-off)
+     - 0.00
+     - +0.054 (shift, fast)
+     - 0
+     - 0
+     - 2,199,421 (63%)
+     - ``closure-a0.rst``
+   * - eco-a1
+     - 46d87e5
+     - A1 by ECO, whole sign-off PASS
+     - +0.408 (sign-off)
+     - 0.00
+     - +0.054 (shift, fast)
+     - 0
+     - 0
+     - 2,199,418 (63%)
+     - ``eco-a1.rst``

@@ -3,18 +3,39 @@ dlmap,bench_handoff_cycles,8
 dlmap,bench_lanes,8
 dlmap,bench_zone_cycles,420
 dlmap,bench_zone_total_cycles,447
-dlmap,cell_area_um2,1.12421e+06
+dlmap,cell_area_um2,1.1232e+06
 dlmap,core_area_um2,3.48685e+06
 dlmap,die_area_um2,3.57061e+06
-dlmap,excepted_endpoints,5106
+dlmap,die_aspect,1.58554
+dlmap,excepted_endpoints,5098
 dlmap,exceptions,15
-dlmap,hold_slack_ns,0.053842
+dlmap,hold_slack_ns,0.054249
 dlmap,max_delays_ns,47.692
 dlmap,period_ns,7.692
-dlmap,power_mw,18.1402
-dlmap,setup_slack_ns,0.274266
+dlmap,power_mw,18.4098
+dlmap,setup_slack_ns,0.408315
 dlmap,synth_cells,47000
-dlmap,timed_endpoints,36749
-dlmap,wire_length_um,4.52768e+06
+dlmap,timed_endpoints,36737
+dlmap,wire_length_um,4.56093e+06
 dlmap,zone_lane_cycles,3360
 dlmap,zone_total_cycles,447
+dlmap_a1,bench_handoff_cycles,8
+dlmap_a1,bench_lanes,8
+dlmap_a1,bench_zone_cycles,420
+dlmap_a1,bench_zone_total_cycles,448
+dlmap_a1,cell_area_um2,1.1232e+06
+dlmap_a1,core_area_um2,3.48685e+06
+dlmap_a1,die_area_um2,3.57061e+06
+dlmap_a1,die_aspect,1.58554
+dlmap_a1,excepted_endpoints,5102
+dlmap_a1,exceptions,15
+dlmap_a1,hold_slack_ns,0.054256
+dlmap_a1,max_delays_ns,47.692
+dlmap_a1,period_ns,7.692
+dlmap_a1,power_mw,18.4152
+dlmap_a1,setup_slack_ns,0.408162
+dlmap_a1,synth_cells,46980
+dlmap_a1,timed_endpoints,36739
+dlmap_a1,wire_length_um,4.56362e+06
+dlmap_a1,zone_lane_cycles,3360
+dlmap_a1,zone_total_cycles,448
