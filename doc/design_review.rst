@@ -141,6 +141,59 @@ or run that covers the fault. Runs are those of the top-level testbench
      - ``reset_ifft``, whose last segment queues three and then four frames
        across the reset and fails on the old reader
 
+   * - R15
+     - Review of the A1, floorplan and reset changes. Counting grid cells
+       free of macros, halos and mouths gave 112 spare clusters against
+       the 108 stated; four grid cells in column 9 are free only in the
+       closed gap between the bank columns.
+     - minor
+     - The spare rule in the specification names the gap blockage too. The
+       hook already treated it as covered.
+     - ``checks/spares.py`` (108 clusters, farthest cell 102.2 um)
+   * - R16
+     - The 60 um gap was not derived, and the text sent the east banks'
+       buses down the gap on Metal5, which runs east-west there.
+     - minor
+     - The specification counts the nets through the gap (75 beside the
+       south pair) against its tracks at 30 and 60 um, and names Metal2 and
+       Metal4 for the descent.
+     - run closure-a0, no global-route overflow
+   * - R17
+     - The integration notes gave A1's GDS as A0's and its netlist change as
+       13 spare cells and one tie cell, while A1 changes Metal1 to Metal5 and
+       Via1 to Via4 and moves the ``pilot_odd`` D pins and the flag's
+       readers.
+     - moderate
+     - The integration notes say which layers and pins change and that the
+       chip takes A1's GDS, views and netlist.
+     - ``checks/gds_xor.py`` layer list, run eco-a1
+   * - R18
+     - The kept A1 points leave out write data bit 7, one of the flag's three
+       inputs, so the ECO must find a synthesized name for it.
+     - minor
+     - None in the RTL, which is frozen. The bit is the output of the
+       register ``u_reg_if.cfg_wdata[7]``, whose name synthesis keeps, and
+       the ECO finds it by that name and stops if it is not unique.
+     - ``make a1_layout``, ``make a1_equivalence``
+   * - R19
+     - The core reset also clears the register side's acknowledge
+       synchronizer, yet by the rule that a minimum covers every clock that a
+       reset reaches, ``rst_core_n`` would need 80 ns rather than 44.64 ns.
+     - minor
+     - The rule now covers the clocks that a reset's synchronizers and
+       cleared logic need. That clear is asserted asynchronously and
+       released by the acknowledge synchronizer in its own domain.
+     - ``reset_core``, directed ``reset_core_sweep``
+   * - R20
+     - Open point of the same review: whether ``first_symbol_odd`` is loaded
+       before ``pilot_odd`` samples the first symbol of a zone whose parity
+       differs from the zone before.
+     - minor
+     - No change. The A1 vectors of ``ctxchange``, ``regaccess``,
+       ``strobe_phase`` and ``drop`` hold consecutive zones of both
+       parities.
+     - the twelve runs on A1
+
 Figures that the review checked and found consistent: macro areas (1.076 mm2
 from the kit's LEF), the 3,360-tone zone and the bank addressing, coded and
 CTC buffer capacities, the SRAM read path at the slow corner with capture at

@@ -269,13 +269,19 @@ The register map gains the sticky flag in ``STATUS`` bit 7, which reads 0
 in A0. Pilots of a zone that starts on an odd absolute symbol swap sets in
 A1. Nothing else changes at the ports.
 
-For integration, A1 is a drop-in replacement of A0. The GDS, LEF, pins,
-outline, supplies and clock tree are those of A0, and the netlist differs in
-the connections of 13 spare cells and one tie cell. The timing views and
-SPEF of A1 differ from A0's only on the changed nets, the new paths into
-``pilot_odd`` and into the flag, and the scan chain through the flag's
-flop, which keeps its length and order. The chip's timing must still be
-read with A1's views, and its LVS with A1's netlist.
+For integration, A1 replaces A0 in place. Its GDS equals A0's on every
+layer up to Cont, and differs on Metal1 to Metal5 and Via1 to Via4, so the
+chip takes A1's GDS for those layers. The LEF view, pins, outline, supplies
+and clock tree are those of A0. The netlist differs in the pins of 14
+cells: the 13 spare cells that A1 uses, whose inputs leave their tie nets,
+and the tie cell ``u_regs.u_status_rsvd``, which moves from
+``status_rsvd`` to a spare tie net. Each lane's ``pilot_odd`` D pin, the
+``status_rsvd`` readers and the next flop of the flag's scan chain move to
+new drivers. The changed paths are internal, so the timing views change
+only by the few picoseconds that the rerouted wires add elsewhere, and the
+scan chain through the flag's flop keeps its length and order. The chip's
+timing must still be read with A1's views and SPEF, and its LVS with A1's
+netlist.
 
 For firmware, the changes are these.
 

@@ -606,7 +606,12 @@ symbol handoff belongs to both.
      - the register port front end
      - 4 ``clk_reg`` periods (80 ns)
 
-The minimum covers the slowest clock that each reset reaches. Releases are
+The minimum covers the slowest clock that each reset's synchronizers and
+cleared logic need. The synchronized core reset also clears the register
+side's acknowledge synchronizer, which it reaches through the core reset
+tree. That clear is asserted asynchronously and needs no ``clk_reg`` edge,
+and the acknowledge synchronizer then releases in its own domain, so
+``rst_core_n`` needs no ``clk_reg`` period in its minimum. Releases are
 synchronous in every domain, so a domain leaves reset 2 to 3 of its own
 cycles after the pin rises.
 
@@ -878,7 +883,10 @@ at 0 in A0.
 These points are kept by name through synthesis and layout: in each lane the
 net ``symbol_parity`` and the registers ``pilot_odd`` and
 ``first_symbol_odd``, and the nets ``status_wr`` and ``status_rsvd`` and the
-register ``msg_overflow``, 27 points at 8 lanes.
+register ``msg_overflow``, 27 points at 8 lanes. Write data bit 7 is taken
+from the output of the register ``u_reg_if.cfg_wdata[7]``, whose name
+synthesis keeps as it keeps every register's, so it needs no point of its
+own.
 
 Floorplan and clocking
 ----------------------
@@ -1038,7 +1046,8 @@ core's lower-left corner.
      - MX
      - east bank column, south pair, below the channel
 
-The north macros stand 60 um apart. The macro places leave room for
+The north single-port macros stand 60 um apart, and ``u_coded_buf0`` ends
+124.06 um west of ``u_bank0``. The macro places leave room for
 ``desc_in`` and ``msg_asm`` between the message buffers behind the
 descriptor pins, for the encoder below the CTC buffer, and for
 ``coded_reader`` between the coded buffers. No region constraint holds the
@@ -1054,12 +1063,17 @@ meant for the write registers and read capture registers of its banks,
 which connect straight to the bank pins. The gap of 398.90 um between the
 north and south pairs (core y 539.54 to 938.44 um) holds the tone pins and
 is left for the read side's output stage. The banks block Metal1 to Metal4,
-so the write buses from the crossbar reach the east column on Metal5, through
-the channels and down the gap between the columns. That gap is a routing
-channel only. At 30 um it overflowed in global routing with the crossbar
-wires of ``u_bank6`` and ``u_bank7`` on their way from the middle band to
-the south channel, so it was widened to 60 um and closed to placement
-beside both bank pairs.
+so the write buses from the crossbar reach the east column on Metal5 across
+the west banks, through the channels, and on Metal2 and Metal4 down the gap
+between the columns. That gap is a routing channel only. The routed layout
+carries 75 nets through it beside the south pair (17 on Metal2, 58 on
+Metal4) and 70 beside the north pair, mostly the write buses and clock
+branches of ``u_bank4`` to ``u_bank7``. At 30 um the gap held 62 tracks on
+each layer, 60 after the routing adjustments, and global routing overflowed
+there. At 60 um it holds 125 a layer, 187 after the adjustments, and it is
+closed to placement beside both bank pairs, so no cell pin or rail via
+stack of a row takes a track in it. Widening the gap took 30 um from the
+logic west of the banks.
 
 Every macro has a hard halo of 10 um, narrowed to 4 um on its pin side and
 cut off at the core edge. Soft placement blockages reach 40 um either side
@@ -1266,7 +1280,8 @@ Spare cells
 
 Spare clusters are placed after the first global placement on a grid of 11
 rows by 12 columns over the core, one near the centre of every grid cell
-that is not covered by a macro, a halo or a channel-mouth blockage. Where a
+that is not covered by a macro, a halo, a channel-mouth blockage or the
+blockage of the gap between the bank columns. Where a
 free site is left more than 125 um from every cluster, one more cluster is
 placed beside it, which keeps every cell within 150 um of a spare. The
 placement hook ``flow/hooks/spares.tcl`` places them as fixed rows.
