@@ -120,3 +120,13 @@ the standard-cell area with macros, from the placed or routed database.
      - 0
      - 2,199,418 (63%)
      - ``eco-a1.rst``
+   * - release-1.0
+     - 57fd4ca
+     - clean clone, A0 and A1, release sign-off PASS
+     - +0.408 (sign-off, both)
+     - 0.00
+     - +0.054 (shift, fast)
+     - 0
+     - 0
+     - 2,199,421 (63%)
+     - ``release-1.0.rst``
