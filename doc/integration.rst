@@ -117,13 +117,12 @@ one is wider than 5 um and they run side by side for more than 50 um, power
 straps included. Every strap the chip lays over the block is its own to
 check against that rule.
 
-The static IR drop limit of 3% per rail is the block's share, measured from
-its TopMetal1 pins with the straps held at the supply. The chip's grid drop
-to those pins adds to it, and so does the drop along the TopMetal1 straps
-between the chip's TopMetal2 feeds, which the specification estimates as a
-function of the feed spacing. The chip's own budget must therefore leave
-3% for the block and cover the rest. The block's power has not yet been
-measured.
+The static IR drop limit of 3% per rail is the block's share. It is
+measured with each full-height TopMetal1 strap fed only at its north and
+south ends, so it holds for any TopMetal2 feed spacing up to the core's
+height, and reads 0.17% on the workload's 18.4 mW. The chip's grid drop to
+its feed points adds to it, so the chip's own budget must leave 3% for the
+block and cover the rest.
 
 Clocks
 ------

@@ -1194,12 +1194,11 @@ wide, so the rule never applies inside the block. It applies to the chip's
 TopMetal2 above the block, power straps included.
 
 The static IR drop must stay within 3% of the supply on each rail, or
-32.4 mV at the slow corner's 1.08 V. It is measured from the block's
-TopMetal1 pins with the straps held at the supply, so it covers the via
-stacks and the Metal1 rails. The drop along the straps between the points
-where the chip feeds them belongs to the chip's share (Riverside-DLMAP
-integration, section Supplies). The figures below are estimates, not the
-result of an IR analysis.
+32.4 mV at the slow corner's 1.08 V. It is measured with each full-height
+TopMetal1 strap fed only at its north and south ends, the widest feed
+spacing that the chip can choose, so it covers the straps, the via stacks
+and the Metal1 rails. The estimate below sized the grid before any power
+was measured.
 
 The Metal1 rails have 0.135 ohm per square at 0.44 um, or 0.31 ohm/um. A
 rail carries the current of one row height (3.78 um) and is fed by a strap
@@ -1221,8 +1220,11 @@ and the pitch that keeps it within a share ``dV`` is
 of the core (``L`` = 1,477.98 um), 75.6 um holds the whole 32.4 mV up to
 ``p`` = 0.18 W/mm2, or 0.62 W for the core. TopMetal2 straps every 450 um
 would allow about 11 times that density, so the pitch leaves the chip free
-to feed the block coarsely. The block's power has not been measured, so the
-margin against this bound is still open.
+to feed the block coarsely. The workload draws 18.4 mW, or 0.0053 W/mm2,
+for which the estimate gives about 1 mV along the straps. Sign-off measures
+a worst drop of 2.03 mV (0.17%) on ``VDD`` and 1.87 mV on ``VSS``, twice the
+estimate because the power concentrates in the lane band, far inside the
+limit.
 
 Clocks
 ~~~~~~
