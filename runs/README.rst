@@ -121,7 +121,7 @@ the standard-cell area with macros, from the placed or routed database.
      - 2,199,418 (63%)
      - ``eco-a1.rst``
    * - release-1.0
-     - 57fd4ca
+     - 68cfbfe
      - clean clone, A0 and A1, release sign-off PASS
      - +0.408 (sign-off, both)
      - 0.00
