@@ -3,6 +3,7 @@ include tools/flow.mk
 include test.mk
 include handoff.mk
 include eco/source.mk eco/layout.mk eco/checks.mk
+include drc_full.mk
 
 RESULTS = $(BUILD)/layout/results/ihp-sg13g2/dlmap/base
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)

@@ -1,0 +1,23 @@
+# The kit's whole DRC deck, extra rules included, on the A0 and A1 layouts, outside CI.
+# Each sign-off configuration is copied under $(BUILD)/drc_full without its `extra_rules = false` line and with a patience
+# that covers the extra rules (over an hour on a die of this size), and both runs go side by side, each in its own folder.
+DRC_FULL = $(BUILD)/drc_full
+DRC_FULL_PATIENCE = 16
+DRC_FULL_CORES = 7
+DRC_FULL_CONFIGS = dlmap dlmap_a1
+
+.PHONY: drc_full
+$(DRC_FULL)/%.toml: signoff/%.toml drc_full.mk
+	mkdir -p $(@D)
+	sed -e '/^extra_rules *= *false/d' -e 's/^patience *= *.*/patience = $(DRC_FULL_PATIENCE)/' $< > $@
+	! grep -q '^extra_rules' $@
+	grep -q '^patience = $(DRC_FULL_PATIENCE)$$' $@
+
+drc_full: gds a1_layout a1_source $(foreach config,$(DRC_FULL_CONFIGS),$(DRC_FULL)/$(config).toml)
+	status=0; \
+	for config in $(DRC_FULL_CONFIGS); do \
+	  $(SIGNOFF) run $(DRC_FULL)/$$config.toml --only drc -j $(DRC_FULL_CORES) --out $(DRC_FULL)/$$config > $(DRC_FULL)/$$config.log 2>&1 & \
+	done; \
+	for config in $(DRC_FULL_CONFIGS); do wait -n || status=1; done; \
+	for config in $(DRC_FULL_CONFIGS); do echo "== $$config"; tail -15 $(DRC_FULL)/$$config.log; done; \
+	exit $$status
