@@ -1,13 +1,17 @@
 BUILD ?= build
+DESIGN_FILE ?= design.json
 include tools/flow.mk
 include test.mk
 include handoff.mk
 include eco/source.mk eco/layout.mk eco/checks.mk
-include drc_full.mk
+include drc_full.mk b0.mk
 
 RESULTS = $(BUILD)/layout/results/ihp-sg13g2/dlmap/base
-RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 FLOORPLAN_ARGS ?=
+DLMAP_VARIANT ?=
+VARIANT_SETTINGS = $(wildcard flow/$(DLMAP_VARIANT).mk)
+ROUTE_ECO ?=
 
 .PHONY: synth floorplan place cts route gds FORCE
 
@@ -15,10 +19,10 @@ FLOORPLAN_ARGS ?=
 fingerprint = mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/stamps/synth.sum: FORCE
-	@$(call fingerprint,$(RTL_FILES) $(wildcard design.json) constraints/dlmap.sdc tools/synth.tcl tools/flow.mk)
+	@$(call fingerprint,$(RTL_FILES) $(wildcard $(DESIGN_FILE)) constraints/dlmap.sdc tools/synth.tcl tools/flow.mk)
 
 $(BUILD)/stamps/floorplan.sum: FORCE | $(BUILD)/synth/dlmap.v
-	@$(call fingerprint,$(BUILD)/synth/dlmap.v constraints/dlmap.sdc flow/config.mk flow/floorplan.py flow/pdn.tcl flow/hooks/keep_points.tcl flow/hooks/scan_swap.tcl flow/write_def.tcl tools/flow.mk,$(FLOORPLAN_ARGS))
+	@$(call fingerprint,$(BUILD)/synth/dlmap.v constraints/dlmap.sdc flow/config.mk flow/floorplan.py flow/pdn.tcl flow/hooks/keep_points.tcl flow/hooks/scan_swap.tcl flow/write_def.tcl tools/flow.mk $(VARIANT_SETTINGS),$(FLOORPLAN_ARGS))
 
 $(BUILD)/stamps/place.sum: FORCE | $(BUILD)/floorplan/dlmap.def
 	@$(call fingerprint,$(BUILD)/stamps/floorplan.sum flow/hooks/scan_stitch.tcl flow/hooks/spares.tcl flow/hooks/reset_tree.tcl flow/hooks/io_placement.tcl)
@@ -30,11 +34,11 @@ $(BUILD)/stamps/route.sum: FORCE | $(BUILD)/cts/dlmap.def
 	@$(call fingerprint,$(BUILD)/stamps/cts.sum flow/hooks/global_route.tcl flow/hooks/global_route_repair.tcl)
 
 $(BUILD)/stamps/final.sum: FORCE | $(BUILD)/route/dlmap.def
-	@$(call fingerprint,$(BUILD)/stamps/route.sum)
+	@$(call fingerprint,$(BUILD)/stamps/route.sum $(ROUTE_ECO))
 
 synth: $(BUILD)/synth/dlmap.v
 $(BUILD)/synth/dlmap.v: $(BUILD)/stamps/synth.sum
-	$(call synthesize,$(BUILD)/synth)
+	$(call synthesize,$(BUILD)/synth,$(DESIGN_FILE))
 
 floorplan: $(BUILD)/floorplan/dlmap.def
 $(BUILD)/floorplan/dlmap.def: $(BUILD)/stamps/floorplan.sum
@@ -70,6 +74,13 @@ $(BUILD)/route/dlmap.def: $(BUILD)/stamps/route.sum
 gds: $(BUILD)/final/dlmap.gds
 $(BUILD)/final/dlmap.gds: $(BUILD)/stamps/final.sum
 	mkdir -p $(@D)
+ifneq ($(ROUTE_ECO),)
+	mkdir -p $(BUILD)/eco
+	cp $(BUILD)/route/dlmap.odb $(RESULTS)/5_route.odb
+	$(call layout,run RUN_SCRIPT=$(abspath $(ROUTE_ECO))) > $(BUILD)/eco/eco.log 2>&1 || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
+	cat $(BUILD)/eco/eco.rpt
+	cp $(RESULTS)/5_route.odb $(BUILD)/eco/dlmap.odb
+endif
 	$(call layout,do-finish)
 	$(call layout,do-gds)
 	cp $(RESULTS)/6_final.odb $(BUILD)/final/dlmap.odb

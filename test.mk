@@ -38,9 +38,9 @@ unit_test: $(BUILD)/units/xbar.f
 	grep -q "PASS" $(BUILD)/units/xbar.log
 
 # four-state runs from reset: no control output may be unknown once reset has acted
-$(BUILD)/xcheck/files.f: design.json
+$(BUILD)/xcheck/files.f: $(DESIGN_FILE)
 	mkdir -p $(@D)
-	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $@.body
+	python3 -c 'import json; d = json.load(open("$(DESIGN_FILE)")); print("\n".join(d["files"] + d["bench"]["files"]))' > $@.body
 	{ echo "+define+FUNCTIONAL"; echo "--timescale 1ns/1ps"; \
 	  echo $(KIT_CELLS)/sg13g2_udp.v; echo $(KIT_CELLS)/sg13g2_stdcell.v; \
 	  for macro in RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist; do echo $(SRAM_MODELS)/$$macro.v; done; \
@@ -58,16 +58,18 @@ change_points: $(BUILD)/synth/dlmap.v $(BUILD)/place/dlmap.def
 	python3 checks/change_points.py $(BUILD)/synth/dlmap.v --lanes $(LANES)
 	python3 checks/change_points.py $(BUILD)/place/dlmap.def --lanes $(LANES)
 
+SIGNOFF_CONFIG ?= signoff/dlmap.toml
+
 early: $(BUILD)/place/dlmap.def
-	$(SIGNOFF) run signoff/dlmap.toml --early $< --out $(BUILD)/signoff/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early
 
 # the last netlist of the flow, with fill and antenna cells, against the RTL
 equivalence: $(BUILD)/final/dlmap.v
-	$(call prove_netlist,$<,$(BUILD)/equivalence)
+	$(call prove_netlist,$<,$(BUILD)/equivalence,$(DESIGN_FILE))
 
 # the routed layout: placement, macros, supplies, router checks, slack, clocks and electrical rules
 layout_signoff: $(BUILD)/final/dlmap.gds
-	$(SIGNOFF) run signoff/dlmap.toml --only placement,macros,grid,routing,antenna,slack,clocks,electrical --out $(BUILD)/signoff/layout
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,clocks,electrical --out $(BUILD)/signoff/layout
 
 # the same on revision A1, with the frozen A0 layout
 .PHONY: a1_layout_signoff

@@ -7,7 +7,9 @@ import re
 import sys
 from pathlib import Path
 
-MAX_UTILIZATION = 0.72
+# the placed utilization may exceed the outline's planned figure by one point at most
+UTILIZATION_MARGIN = 0.01
+DIE_ASPECT = (1.58, 1.62)
 CORNER_UM = 100.0
 CHAINS = {"clk_core": range(0, 14), "clk_ifft": range(14, 15), "clk_reg": range(15, 16)}
 SIDES = [
@@ -150,11 +152,13 @@ def check(args):
 
     # utilization
     utilization = (cell_area + macro_area) / (core_width * core_height)
-    print(f"utilization {utilization:.3f} (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2)")
-    if utilization > MAX_UTILIZATION:
-        faults.append(f"utilization {utilization:.3f} over {MAX_UTILIZATION}")
-    if abs(core_width / core_height - 1.6) > 0.02:
-        faults.append(f"core aspect {core_width / core_height:.3f}, not 1.6")
+    planned = args.utilization if args.utilization is not None else plan["utilization"]
+    print(f"utilization {utilization:.3f} (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2), planned {planned:.3f}")
+    if utilization > planned + UTILIZATION_MARGIN:
+        faults.append(f"utilization {utilization:.3f} over the planned {planned:.3f} and its margin of {UTILIZATION_MARGIN}")
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    if not DIE_ASPECT[0] <= aspect <= DIE_ASPECT[1]:
+        faults.append(f"die aspect {aspect:.3f}, outside {DIE_ASPECT[0]} to {DIE_ASPECT[1]}")
 
     # pin sides
     for port, place in design["pins"].items():
@@ -250,6 +254,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="floorplan.json of the floorplan generator")
     parser.add_argument("--chains", required=True, help="scan_chains.txt of the stitching step")
     parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--utilization", type=float, help="planned utilization, the floorplan's own unless given")
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
     faults = check(args)

@@ -56,3 +56,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)hooks/global_route_repair.tcl
 export CAP_MARGIN = 10
 # decap cells break the Metal1 spacing rule beside some cells, so only plain fill is used.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# settings of a layout variant
+ifneq ($(DLMAP_VARIANT),)
+include $(FLOW_DIR)$(DLMAP_VARIANT).mk
+endif

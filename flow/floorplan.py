@@ -35,13 +35,23 @@ SINGLE_PORT = [
 ]
 BANK_MASTER = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
+# B0 takes the widest core on the site and row grid under its die cap, so its macro rows sit 20 um apart
+# (halo to halo) to keep a strip for the lanes and queues west of the banks.
+VARIANTS = {
+    "a0": {"sites": None, "rows": None, "macro_gap": MACRO_GAP, "utilization": 0.62},
+    "b0": {"sites": 4706, "rows": 367, "macro_gap": 2 * HALO, "utilization": 0.69},
+}
+
 
 def snap(value, step=GRID):
     return round(round(value / step) * step, 3)
 
 
 def core_size(args):
-    """Core width and height: given, or from cell area at the utilization."""
+    """Core width and height: exact in sites and rows, given, or from cell area at the utilization."""
+    variant = VARIANTS[args.variant]
+    if variant["sites"]:
+        return round(variant["sites"] * SITE_WIDTH, 3), round(variant["rows"] * SITE_HEIGHT, 3)
     if args.cell_area:
         macro_area = (4 * MSG_BUFFER[0] * MSG_BUFFER[1] + CTC_BUFFER[0] * CTC_BUFFER[1]
                       + 8 * BANK[0] * BANK[1])
@@ -61,7 +71,7 @@ def core_origin():
             round(math.ceil(MARGIN / SITE_HEIGHT) * SITE_HEIGHT, 3))
 
 
-def macro_plan(width, height):
+def macro_plan(width, height, macro_gap=MACRO_GAP):
     """Each macro as (instance, master, x, y, orientation, width, height)."""
     plan = []
 
@@ -71,7 +81,7 @@ def macro_plan(width, height):
         size = CTC_BUFFER if "256" in master else MSG_BUFFER
         if edge == "north":
             x = north_x
-            north_x += size[0] + MACRO_GAP
+            north_x += size[0] + macro_gap
             plan.append((name, master, x, height - size[1], "R0", *size))
     south = {"u_msg_buf1": CORNER_CLEAR,
              "u_coded_buf1": [p for p in plan if p[0] == "u_coded_buf0"][0][2]}
@@ -254,17 +264,19 @@ def main():
     parser.add_argument("--liberty")
     parser.add_argument("--utilization", type=float, default=0.62)
     parser.add_argument("--cell-area", type=float, default=0.0)
+    parser.add_argument("--variant", choices=sorted(VARIANTS), default="a0")
     args = parser.parse_args()
     if args.netlist:
         args.cell_area = netlist_cell_area(args.netlist, args.liberty)
 
     width, height = core_size(args)
-    plan = macro_plan(width, height)
+    plan = macro_plan(width, height, VARIANTS[args.variant]["macro_gap"])
     args.out.mkdir(parents=True, exist_ok=True)
     write_area(args.out / "area.mk", width, height)
     write_macros(args.out / "macros.tcl", plan, width, height)
     write_pins(args.out / "pins.tcl", plan, width, height)
-    summary = {"core_um": [width, height], "core_origin_um": list(core_origin()),
+    summary = {"variant": args.variant, "utilization": VARIANTS[args.variant]["utilization"],
+               "core_um": [width, height], "core_origin_um": list(core_origin()),
                "macros": {name: {"master": master, "x": x, "y": y, "orientation": orientation}
                           for name, master, x, y, orientation, _, _ in plan},
                "channels": [list(map(snap, c)) for c in channels(width, height)]}

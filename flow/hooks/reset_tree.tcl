@@ -125,10 +125,19 @@ foreach sync {u_rst_core u_rst_zone u_rst_ifft_zone u_rst_reg} {
     if {$stage eq "NULL"} {
         error "reset tree: no synchronizer $sync"
     }
+    # synthesis may select the bypass with scan_mode through an inverter
     set mux NULL
     foreach iterm [[[$stage findITerm Q] getNet] getITerms] {
         set select [[$iterm getInst] findITerm S]
-        if {[$iterm isInputSignal] && $select ne "NULL" && [$select getNet] eq $scan_mode} {
+        if {![$iterm isInputSignal] || $select eq "NULL"} continue
+        set select_net [$select getNet]
+        if {$select_net eq $scan_mode} {
+            set mux [$iterm getInst]
+            continue
+        }
+        set driver [expr {$select_net eq "NULL" ? "NULL" : [$select_net getFirstOutput]}]
+        if {$driver ne "NULL" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]
+                && [[[$driver getInst] findITerm A] getNet] eq $scan_mode} {
             set mux [$iterm getInst]
         }
     }

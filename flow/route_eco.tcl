@@ -1,0 +1,124 @@
+# timing ECO on the routed, filled database: repair on extracted wires, then route the touched nets again
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set report [open $::env(DLMAP_ECO_REPORT) w]
+set ::clock_tree_built 1
+
+proc note {text} {
+    puts $text
+    puts $::report $text
+    flush $::report
+}
+
+# routed wires read with the kit's extraction rules. they hold one nominal corner, so the capacitance unit
+# of the parasitics is scaled to each RC extreme as sign-off reads it
+define_process_corner -ext_model_index 0 X
+proc extract {} {
+    set nominal $::env(DLMAP_ECO_DIR)/nominal.spef
+    extract_parasitics -ext_model_file $::env(DLMAP_ECO_RULES)
+    write_spef $nominal
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set in [open $nominal]
+        set text [read $in]
+        close $in
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+            error "route eco: no capacitance unit of 1 PF in $nominal"
+        }
+        set out [open $::env(DLMAP_ECO_DIR)/$corner.spef w]
+        puts -nonewline $out $text
+        close $out
+        read_spef -corner $corner $::env(DLMAP_ECO_DIR)/$corner.spef
+    }
+}
+
+proc mode {name} {
+    set ::mode $name
+    source $::env(DLMAP_SDC)
+    if {$name eq "func"} {
+        source $::env(DLMAP_SRAM_CLOCK_PINS)
+        set_clock_uncertainty -hold 0.15 $sram_clock_pins
+    }
+}
+
+proc slacks {label} {
+    foreach name {func shift} {
+        mode $name
+        foreach corner {slow fast} {
+            set setup [worst_slack -corner $corner -max]
+            set hold [worst_slack -corner $corner -min]
+            note [format "%-6s %-5s %-4s setup %8.3f hold %8.3f" $label $name $corner $setup $hold]
+        }
+    }
+}
+
+proc cells {} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        dict set found $inst [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $found
+}
+
+extract
+slacks before
+
+# repair
+remove_fillers
+set before [cells]
+global_route -start_incremental
+mode func
+repair_timing -setup -setup_margin $::env(DLMAP_ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_cell_moves
+repair_timing -hold -hold_margin $::env(DLMAP_ECO_HOLD_MARGIN)
+mode shift
+repair_timing -hold -hold_margin $::env(DLMAP_ECO_HOLD_MARGIN)
+detailed_placement
+set after [cells]
+
+# every net of a new, resized or moved cell loses its wires
+set touched {}
+set changed 0
+dict for {inst place} $after {
+    if {[dict exists $before $inst] && [dict get $before $inst] eq $place} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched $net 1
+        }
+    }
+}
+foreach net [dict keys $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+note "cells changed: $changed, nets routed again: [dict size $touched]"
+global_route -end_incremental -congestion_report_file $::env(DLMAP_ECO_DIR)/congestion.rpt
+
+# detailed routing of the touched nets, with antenna repair as in the flow
+set route_args [list -output_drc $::env(DLMAP_ECO_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1]
+if {[info exists ::env(OR_SEED)]} {
+    lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+if {![design_is_routed]} {
+    error "route eco: the design has unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract
+slacks after
+close $report
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
