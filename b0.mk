@@ -16,5 +16,11 @@ b0_checks: b0_layout
 b0_early: a1_source
 	$(B0_MAKE) early
 
-b0_layout_signoff: b0_layout a1_synth
+b0_layout_signoff: b0_layout
 	$(B0_MAKE) layout_signoff
+
+# the final views for hand-off
+$(B0)/final/dlmap.gds: b0_layout ;
+
+$(B0)/final/dlmap.v: b0_layout
+	$(B0_MAKE) $@

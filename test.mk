@@ -77,7 +77,7 @@ a1_layout_signoff: $(BUILD)/a1/final/dlmap.gds $(BUILD)/a1/synth/dlmap.v
 	$(SIGNOFF) run signoff/dlmap_a1.toml --only frozen,placement,macros,grid,routing,antenna,slack,clocks,electrical --out $(BUILD)/signoff/layout_a1
 
 ci: test gds floorplan_check spares_check change_points scan_sim clock_tree_check reset_tree_check early layout_signoff equivalence \
-	a1 a1_layout_signoff
+	a1 a1_layout_signoff b0 b0_early b0_layout_signoff
 
 $(BUILD)/place/dlmap.v: $(BUILD)/place/dlmap.def
 	$(call write_netlist,$(BUILD)/place/dlmap.odb,$@)
@@ -90,11 +90,12 @@ $(BUILD)/final/dlmap.v: $(BUILD)/final/dlmap.gds
 scan_sim: $(BUILD)/final/dlmap.v
 	python3 checks/scan_shift.py --netlist $< --chains $(BUILD)/place/scan_chains.txt --work $(BUILD)/scan_sim -- $(call simulate_netlist,$(BUILD)/scan_sim/files.f,scan_tb,1)
 
-# both revisions rebuilt to GDS, every own check on both, and the whole sign-off of each; SIGNOFF_FLAGS=--release for a release
+# every revision rebuilt to GDS, every own check on each, and the whole sign-off of each; SIGNOFF_FLAGS=--release for a release
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: gds floorplan_check spares_check change_points scan_sim clock_tree_check reset_tree_check equivalence benches a1
+signoff: gds floorplan_check spares_check change_points scan_sim clock_tree_check reset_tree_check equivalence benches a1 b0
 	status=0; \
 	$(SIGNOFF) run signoff/dlmap.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dlmap || status=1; \
 	$(SIGNOFF) run signoff/dlmap_a1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dlmap_a1 || status=1; \
+	$(SIGNOFF) run signoff/dlmap_b0.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dlmap_b0 || status=1; \
 	exit $$status

@@ -63,8 +63,9 @@ foreach sync {u_rst_core u_rst_zone u_rst_ifft_zone u_rst_reg} {
         set next ""
         foreach pin [get_pins -of_objects $net -filter "direction==input"] {
             set cell [get_cells -of_objects $pin]
-            if {[pin_named $cell S] ne "" && [get_property $pin lib_pin_name] eq "A0"} {
+            if {[pin_named $cell S] ne "" && [get_property $pin lib_pin_name] in {A0 A1}} {
                 set mux $cell
+                set sync_input [get_property $pin lib_pin_name]
             } elseif {[passes_through $cell]} {
                 set next $cell
             }
@@ -77,17 +78,24 @@ foreach sync {u_rst_core u_rst_zone u_rst_ifft_zone u_rst_reg} {
         }
     }
 
-    # its select comes from scan_mode
+    # its select comes from scan_mode, and scan_mode low picks the synchronizer
     set net [get_nets -of_objects [pin_named $mux S]]
+    set inversions 0
     while {[llength [get_ports -quiet -of_objects $net]] == 0} {
         set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
         if {![passes_through $driver]} {
             error "reset tree: [get_full_name $mux] is selected by [get_full_name $net], not scan_mode"
         }
+        if {[get_property [get_lib_cells -of_objects $driver] is_inverter]} {
+            incr inversions
+        }
         set net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction==input"]]
     }
     if {[get_full_name [get_ports -of_objects $net]] ne "scan_mode"} {
         error "reset tree: [get_full_name $mux] is selected by [get_full_name $net], not scan_mode"
+    }
+    if {($sync_input eq "A0") != ($inversions % 2 == 0)} {
+        error "reset tree: [get_full_name $mux] passes the synchronizer only in scan mode"
     }
 
     # loads, with the buffers and inverters above each
