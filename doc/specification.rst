@@ -1401,3 +1401,283 @@ stage of a synchronizer and never ends a chain. Each ``scan_out`` is the
 last flop's output ANDed with ``scan_en`` and then buffered, so it is
 constant in functional mode and needs no timing exception. Shift runs at
 25 MHz on all three clock ports with ``scan_en`` and ``scan_mode`` at 1.
+
+Revision B0
+-----------
+
+Stepping B0 is a new base-layer layout of the A1 function on a smaller die.
+Its RTL is the frozen RTL with the A1 patch, synthesized from the A1 source
+tree with the A0 script, so the ports, their timing, the registers and the
+``ID`` value are those of A1. The chip carries three copies of the block,
+and B0 gives back area. Its die must not exceed 3,213,500 um2, or 90% of the
+A0 die, and its width over height must lie between 1.58 and 1.62. Every
+other target of the block stands as for A0. A0 and A1 keep their own
+outline.
+
+Outline
+~~~~~~~
+
+The outline is derived from the routed A0 layout, because A1 synthesizes to
+46,980 cells against 47,000 for A0 with 45 um2 more cell area, and its
+layout adds nothing that A0 does not already hold. B0 keeps the A0 margins
+of 10.08 um east-west and 11.34 um north-south, so the core is given exactly
+in sites and rows. Rounding a nominal size up to the grid overshoots the cap
+(a nominal 2,245 x 1,400 um core gives a die of 3,228,616 um2). The legal
+cores under the cap run from 4,680 sites by 369 rows (die 3,212,849 um2,
+1.599:1) to 4,706 sites by 367 rows. B0 takes the widest, because the north
+row of macros needs about 2,255 um (section Macro placement of B0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Size (um)
+     - Lower-left corner (um)
+     - Area (um2)
+   * - core
+     - 2,258.88 x 1,387.26 (4,706 sites, 367 rows)
+     - (10.08, 11.34)
+     - 3,133,654
+   * - die
+     - 2,279.04 x 1,409.94 (1.616:1)
+     - (0, 0)
+     - 3,213,310
+
+The routed A0 layout holds 60,731 standard cells of 1,123,197 um2 beside
+the 13 macros of 1,076,221 um2. The table gives its cell area by kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Area (um2)
+     - Share
+   * - registers (scan flops)
+     - 10,299
+     - 654,037
+     - 58.2%
+   * - logic from synthesis, with its resizing
+     - 30,424
+     - 298,764
+     - 26.6%
+   * - buffers and inverters of design-rule and setup repair, port buffers
+     - 11,490
+     - 73,975
+     - 6.6%
+   * - clock tree buffers and inverters
+     - 2,439
+     - 28,655
+     - 2.6%
+   * - spare cells (108 clusters)
+     - 1,620
+     - 21,947
+     - 2.0%
+   * - tie cells
+     - 2,866
+     - 20,800
+     - 1.9%
+   * - hold buffers
+     - 977
+     - 11,596
+     - 1.0%
+   * - clock gates
+     - 273
+     - 8,421
+     - 0.7%
+   * - reset trees, scan port cells, antenna diodes
+     - 343
+     - 5,003
+     - 0.4%
+   * - total
+     - 60,731
+     - 1,123,197
+     - 100%
+
+By unit the crossbar holds 52.9% of the cell area, the encoder 12.8%, the
+eight lanes 10.2%, the message assembler 7.5% and every other unit under 3%.
+The cell area grows by 30% from the synthesized netlist (863,400 um2) to the
+routed layout, nearly all of it at the floorplan (scan flops and tie cells)
+and with the clock trees.
+
+Little of this can shrink without an RTL change. The scan flops, the fanout
+limit of 8 (which alone asks for at least 4,569 buffers), the clock tree and
+the spare clusters are set by requirements. Measured on A0, the 0.5 ns setup
+margin of repair costs 6,030 um2, because every endpoint under 0.5 ns of
+slack is an SRAM read into its capture register with no gate between, and
+an area-recovery pass after global routing would give back 6,062 um2. One
+tie cell for every 8 SRAM inputs in place of one for each would give back
+about 10,400 um2 (estimated from the pin count). Together these are about
+0.5% of the B0 core, so B0 takes none of them and is sized on A0's area as
+it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Utilization
+     - A0 core
+     - B0 core
+   * - placed cells and macros (2,157,589 um2)
+     - 61.88%
+     - 68.85%
+   * - routed cells and macros (2,199,418 um2)
+     - 63.08%
+     - 70.19%
+   * - routed, with the halos and the gap between the bank columns as used
+     - 66.74%
+     - 74.26%
+   * - routed cells over the core less macros, halos and the gap
+     - 49.20%
+     - 58.21%
+
+B0 is planned at 69% after placement, and the floorplan check holds the
+placed design to that figure with one point of margin, as it holds A0 to
+its 62%. The standard cells fill 58% of the open core, below the placement
+density of 0.68, which B0 keeps.
+
+Macro placement of B0
+~~~~~~~~~~~~~~~~~~~~~
+
+B0 keeps the A0 arrangement and its rules (section Macro placement): data
+flow from west to east, macros facing their pins into the core, the banks in
+two columns of facing pairs with a 100 um channel in each pair, the column
+gap of 60 um closed to placement, 10 um halos with 4 um on the pin side and
+40 um channel mouths. The banks need 865.22 um of the core's width, which
+leaves 1,393.66 um west of them. The north row of ``u_msg_buf0``,
+``u_ctc_buf`` and ``u_coded_buf0`` needs 1,249.92 um of macros. With A0's
+60 um between them and 20 um of halos before the first bank, the row and the
+banks need 2,255.14 um, which only the widest legal core holds, and
+``u_coded_buf0`` would end 23.74 um from the bank column, with 3.74 um
+between the halos. In B0 the single-port macros stand
+20 um apart, so their halos meet, and ``u_coded_buf0`` and ``u_coded_buf1``
+end 103.74 um west of the banks (124.06 um in A0). That strip keeps the
+lane band's east end and the crossbar queues next to the west bank column.
+The north row then needs 2,155.14 um with the banks, or 2,175.14 um with
+the halos between the coded buffers and the banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - x
+     - y
+     - Orientation
+   * - ``u_msg_buf0``
+     - 0.00
+     - 1,195.92
+     - R0
+   * - ``u_ctc_buf``
+     - 436.64
+     - 1,268.48
+     - R0
+   * - ``u_coded_buf0``
+     - 873.28
+     - 1,195.92
+     - R0
+   * - ``u_msg_buf1``
+     - 200.00
+     - 0.00
+     - MX
+   * - ``u_coded_buf1``
+     - 873.28
+     - 0.00
+     - MX
+   * - ``u_bank0`` to ``u_bank3``
+     - 1,393.66
+     - 1,167.49, 847.72, 319.77, 0.00
+     - R0, MX, R0, MX
+   * - ``u_bank4`` to ``u_bank7``
+     - 1,856.27
+     - 1,167.49, 847.72, 319.77, 0.00
+     - R0, MX, R0, MX
+
+Positions are the lower-left corners in um from the core's lower-left
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - x
+     - y
+     - Kind
+   * - north channel
+     - 1,393.66 to 2,258.88
+     - 1,067.49 to 1,167.49
+     - between ``u_bank0``, ``u_bank4`` and ``u_bank1``, ``u_bank5``
+   * - south channel
+     - 1,393.66 to 2,258.88
+     - 219.77 to 319.77
+     - between ``u_bank2``, ``u_bank6`` and ``u_bank3``, ``u_bank7``
+   * - channel mouths
+     - 1,353.66 to 1,433.66
+     - as the channels
+     - soft placement blockage
+   * - gap between the bank columns
+     - 1,796.27 to 1,856.27
+     - 0.00 to 539.54 and 847.72 to 1,387.26
+     - hard placement blockage beside each bank pair
+
+The middle band between the bank pairs shrinks from 398.90 um to 308.18 um
+(core y 539.54 to 847.72 um) and still holds the 200 um region of the tone
+pins. The gap keeps its 60 um, because the same write buses of ``u_bank4``
+to ``u_bank7`` and clock branches pass through it as in A0 (75 nets beside
+the south pair), and at 60 um it holds 187 tracks a layer after the routing
+adjustments.
+
+Pins of B0
+~~~~~~~~~~
+
+The pins keep their edges and are placed by the same rules (section Pins),
+scaled to the B0 die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Range on the die (um)
+   * - descriptor link, ``frame_strobe``
+     - west
+     - y 352.49 to 1,057.46
+   * - tone stream, ``clk_ifft``, ``rst_ifft_n``
+     - east
+     - y 604.97 to 804.97
+   * - register port, scan, ``clk_reg``, ``rst_reg_n``
+     - south
+     - x 646.72 to 863.36
+   * - ``clk_core``, ``rst_core_n``
+     - south
+     - x 10.08 to 70.08
+
+Grid, clocks and spares of B0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid keeps its layers, widths and pitch (section Power grid). On
+the B0 core 30 ``VSS`` and 30 ``VDD`` straps run the full height. The strap
+estimate scales with the square of the feed spacing, so with feeds only at
+the north and south ends (``L`` = 1,387.26 um) the 75.6 um pitch holds the
+3% limit up to about 0.20 W/mm2.
+
+The core clock and reset still enter at the south-west corner, with the
+insertion limit of 3.0 ns and the skew limit of 0.6 ns. The tree is built
+by the same rules. The trunk is shorter than in A0, because the die is
+100 um narrower and 91 um lower.
+
+Spare clusters take the same grid of 11 rows by 12 columns over the smaller
+core, which keeps them at about 2% of the cell area and every cell within
+150 um of a spare. Scan chains, reset trees and clock gates follow the A0
+rules.
+
+Timing repair on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 69% the crossbar's wires to the east bank column grow longer than in A0,
+and repair on estimated wires leaves some of them short at sign-off. B0
+therefore adds one ECO stage after detailed routing. It extracts the routed
+wires with the kit's rules, scales their capacitance by 1.12 for the slow
+corner and 0.88 for the fast one, repairs setup in functional mode with
+0.1 ns in hand without moving cells or rebuilding logic, repairs hold in
+both modes with 0.05 ns in hand, legalizes, routes every net of a changed
+cell again and fills. A0 and
+A1 have no such stage.
