@@ -792,8 +792,9 @@ Project checks
 
 The sign-off command judges the design, and a few short scripts of the
 project cover what it does not measure. Each is run by ``make ci`` and
-``make signoff``, the A1 ones on A1 as well (``make a1``), and was seen to
-fail once on the bad input in the last column.
+``make signoff``, the A1 ones on A1 as well (``make a1``), the layout ones
+on B0 as well (``make b0``), and was seen to fail once on the bad input in
+the last column.
 
 .. list-table::
    :header-rows: 1
@@ -817,10 +818,12 @@ fail once on the bad input in the last column.
      - a netlist whose ``first_symbol_odd`` registers were renamed: 8 of 27
        missing
    * - ``checks/floorplan_check.py``
-     - utilization, keep-outs, pin edges, macro orientation, the 16 chains
-       and their clock domains, routing layers
+     - utilization within one point of the outline's planned figure (62% for
+       A0, 69% for B0), die aspect 1.58 to 1.62, keep-outs, pin edges, macro
+       orientation, the 16 chains and their clock domains, routing layers
      - a flipped macro, a pin on the wrong edge, a broken chain, a layer above
-       Metal5, a missing file
+       Metal5, a missing file, and B0's placed design held to A0's planned
+       62%: "utilization 0.688 over the planned 0.620"
    * - ``checks/spares.py``
      - spare area 1.5% to 3% of cell area, every cell within 150 um of a
        spare
@@ -841,9 +844,13 @@ fail once on the bad input in the last column.
      - one gate changed before ``reg_ack``, and one feeding a bank 7 queue
    * - ``checks/reset_tree.tcl``
      - depth, insertion, recovery and removal of each synchronized reset's
-       tree at the slow and fast corners, every tree net routed
+       tree at the slow and fast corners, every tree net routed, and a bypass
+       mux that passes the synchronizer when ``scan_mode`` is low, also where
+       synthesis selects it through an inverter (B0)
      - a copy of the routed layout with the wires of one leaf net of the core
-       reset removed: "rst_core_tree_1_1 has no wires"
+       reset removed: "rst_core_tree_1_1 has no wires", and a copy of the
+       routed B0 layout with the two inputs of the zone reset's bypass mux
+       swapped: "_041166_ passes the synchronizer only in scan mode"
    * - ``checks/benches.py``
      - every run of the design's testbench and of each extra testbench of a
        configuration ends in BENCH PASS in the four-state simulator, which a
@@ -869,3 +876,41 @@ fail once on the bad input in the last column.
 ``make ci``. It failed once on a copy of the project whose testbench kept
 only the ``workload`` and ``reset_all`` runs, which catch 23 of the 30
 mutants.
+
+Equivalence
+-----------
+
+The sign-off command's rtl check compares every register of the final
+netlist with the RTL, and its equiv check compares each one with the
+synthesized netlist. The project's own proof (``make equivalence``)
+compares the final netlist with the RTL at the 53 outputs and the 2,250
+macro input pins, with ``scan_en`` and ``scan_mode`` at 0 and the registers
+free, so it proves the design's behaviour at its ports and macros but no
+register by name.
+
+In the release runs of A0 the rtl check proves 33,145 of its 33,146 compare
+points and prints the last as resting on 20,000 random cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - rtl check
+     - What else covers it
+   * - next state of ``u_msg_asm.u_prefix.slots[0]``, A0
+     - undecided at the solver's conflict limit, no difference in its random
+       cycles
+     - the equiv check proves the register equal to the synthesized one, and
+       the project's proof covers it through ``prefix[11:4]``, which is
+       written to the message buffer
+
+``slots`` is an 8-bit register without reset that loads every cycle with
+bits 19 to 12 of ``rounded * 683``, the slot count of the frame prefix, and
+``slots[0]`` depends on the 11 bits of ``rounded`` alone. Synthesis builds
+that bit from 127 gates that share little structure with the adders that
+the check reads from the RTL, and the check's solver stops at its conflict
+limit on it while it proves the wider cones of bits 1 to 6. A1 has the same
+cells, and its rtl check proves every point, so the open point comes from
+the solver's run and not from the logic. No project check proves the
+register by name, so as a register compare point of A0 it rests on the
+rtl check's random cycles.
