@@ -3,7 +3,7 @@ B0 = $(BUILD)/b0
 B0_MAKE = $(MAKE) --no-print-directory BUILD=$(B0) DESIGN_FILE=$(A1)/design.json DLMAP_VARIANT=b0 \
 	FLOORPLAN_ARGS="--variant b0" ROUTE_ECO=flow/route_eco.tcl SIGNOFF_CONFIG=signoff/dlmap_b0.toml
 
-.PHONY: b0 b0_layout b0_checks b0_layout_signoff b0_early
+.PHONY: b0 b0_layout b0_checks b0_layout_signoff b0_early b0_picture
 
 b0: b0_layout b0_checks
 
@@ -24,3 +24,6 @@ $(B0)/final/dlmap.gds: b0_layout ;
 
 $(B0)/final/dlmap.v: b0_layout
 	$(B0_MAKE) $@
+
+b0_picture: b0_layout
+	$(B0_MAKE) picture

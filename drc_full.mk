@@ -14,10 +14,11 @@ $(DRC_FULL)/%.toml: signoff/%.toml drc_full.mk
 	grep -q '^patience = $(DRC_FULL_PATIENCE)$$' $@
 
 drc_full: gds a1_layout a1_source $(foreach config,$(DRC_FULL_CONFIGS),$(DRC_FULL)/$(config).toml)
-	status=0; \
+	status=0; pids=; \
 	for config in $(DRC_FULL_CONFIGS); do \
 	  $(SIGNOFF) run $(DRC_FULL)/$$config.toml --only drc -j $(DRC_FULL_CORES) --out $(DRC_FULL)/$$config > $(DRC_FULL)/$$config.log 2>&1 & \
+	  pids="$$pids $$!"; \
 	done; \
-	for config in $(DRC_FULL_CONFIGS); do wait -n || status=1; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
 	for config in $(DRC_FULL_CONFIGS); do echo "== $$config"; tail -15 $(DRC_FULL)/$$config.log; done; \
 	exit $$status
