@@ -193,6 +193,59 @@ or run that covers the fault. Runs are those of the top-level testbench
        ``strobe_phase`` and ``drop`` hold consecutive zones of both
        parities.
      - the twelve runs on A1
+   * - B1
+     - Revision B0 plan: a nominal core of about 2,245 by 1,400 um, rounded up
+       to the grid by the floorplan script, gives a die of 3,228,616 um2
+       against the cap of 3,213,500 um2.
+     - serious
+     - The B0 core is given exactly in sites and rows, 4,706 by 367.
+     - die-area and aspect goals of the B0 sign-off run (run b0-signoff)
+   * - B2
+     - B0 cannot start at 62%: on the largest legal core (about
+       3,133,500 um2) A0's 2,157,589 um2 of placed cells and macros is
+       68.9%.
+     - serious
+     - The utilization is part of B0's outline, planned at 69%, and the
+       floorplan check holds each revision to its own planned figure.
+     - ``checks/floorplan_check.py`` on B0, which fails when given A0's 62%
+   * - B3
+     - The binding macro row is about 2,255 um, not 2,295 um (20 um of halo
+       clearance before the first bank is enough), and A0's 124 um strip
+       between the coded buffers and the banks is lost.
+     - minor
+     - The single-port macros stand 20 um apart in B0, which keeps a
+       103.74 um strip west of the banks.
+     - B0 floorplan, runs b0-trial and b0-signoff
+   * - B4
+     - The B0 plan gave the bank column gap 187 tracks a layer and no rail
+       via stack. After the adjustments it holds 62 tracks on Metal2 and 125
+       on Metal4, the Metal1 rails cross it, and two TopMetal1 straps fall in
+       it on the B0 core, whose via stacks take about 6 tracks each.
+     - minor
+     - Text corrected. About 169 tracks remain for the 75 nets that A0 routes
+       there, so the strap offset stays.
+     - global and detailed routing of run b0-signoff
+   * - B5
+     - The B0 plan put the three area savings at about 0.5% of the core.
+       They are 22,492 um2, or 0.72%.
+     - minor
+     - Figure corrected. B0 takes none of them either way.
+     - specification, section Outline of B0
+   * - B6
+     - The B0 plan said every other target stands as for A0, but the
+       statement's starting utilization of 62% would hold only 866,644 um2 of
+       cells on the B0 core against 1,081,368 um2 placed.
+     - minor
+     - The plan names the 62% as the one target that the die cap replaces,
+       with B0's own 69%.
+     - ``checks/floorplan_check.py`` on B0
+   * - B7
+     - The B0 plan gave the legal cores as running from 4,680 by 369 to
+       4,706 by 367, but others meet both limits too, such as 4,655 by 371
+       (3,212,883 um2, 1.582:1).
+     - minor
+     - Range corrected. The choice of the widest core stands.
+     - sign-off goals of run b0-signoff
 
 Figures that the review checked and found consistent: macro areas (1.076 mm2
 from the kit's LEF), the 3,360-tone zone and the bank addressing, coded and
@@ -200,3 +253,15 @@ CTC buffer capacities, the SRAM read path at the slow corner with capture at
 the macro pins, pin counts on each edge, the port budgets, and a clock
 insertion estimate of 2.6 to 2.9 ns, which leaves the 1.5 ns tree budget
 tight.
+
+The B0 plan was reviewed the same way, against the statement of work and
+the B0 limits, before its layout was judged. Rows B1 to B3 are findings of
+a first review of the plan, B4 to B7 of a second. Figures that the second
+review checked and found consistent: every macro inside the B0 core with its
+pins facing the core or a channel, the pin counts of each edge against
+their regions (68 ports on the west edge against 1,678 Metal3 tracks, 110
+on the south register edge against 451 Metal2 tracks), the crossbar's 108
+nets a bank pair against the channel mouths and the gap, a clock trunk of
+about 3.65 mm to the far corner (1.6 to 1.7 ns of insertion), 30 straps of
+each supply with a strap limit of 0.20 W/mm2, 105 spare clusters with the
+farthest site 94 um from one, and the outline's arithmetic.

@@ -1411,21 +1411,23 @@ tree with the A0 script, so the ports, their timing, the registers and the
 ``ID`` value are those of A1. The chip carries three copies of the block,
 and B0 gives back area. Its die must not exceed 3,213,500 um2, or 90% of the
 A0 die, and its width over height must lie between 1.58 and 1.62. Every
-other target of the block stands as for A0. A0 and A1 keep their own
-outline.
+other target of the block stands as for A0, except the starting utilization
+of 62%, which the die cap replaces with B0's own 69% (section Outline of
+B0). A0 and A1 keep their own outline.
 
-Outline
-~~~~~~~
+Outline of B0
+~~~~~~~~~~~~~
 
 The outline is derived from the routed A0 layout, because A1 synthesizes to
 46,980 cells against 47,000 for A0 with 45 um2 more cell area, and its
 layout adds nothing that A0 does not already hold. B0 keeps the A0 margins
 of 10.08 um east-west and 11.34 um north-south, so the core is given exactly
 in sites and rows. Rounding a nominal size up to the grid overshoots the cap
-(a nominal 2,245 x 1,400 um core gives a die of 3,228,616 um2). The legal
-cores under the cap run from 4,680 sites by 369 rows (die 3,212,849 um2,
-1.599:1) to 4,706 sites by 367 rows. B0 takes the widest, because the north
-row of macros needs about 2,255 um (section Macro placement of B0).
+(a nominal 2,245 x 1,400 um core gives a die of 3,228,616 um2). Several
+cores meet the cap and the aspect range, from 4,655 sites by 371 rows
+(1.582:1) through 4,680 by 369 (die 3,212,849 um2, 1.599:1) to 4,706 by
+367, the widest. B0 takes the widest, because the north row of macros needs
+about 2,255 um (section Macro placement of B0).
 
 .. list-table::
    :header-rows: 1
@@ -1507,9 +1509,9 @@ margin of repair costs 6,030 um2, because every endpoint under 0.5 ns of
 slack is an SRAM read into its capture register with no gate between, and
 an area-recovery pass after global routing would give back 6,062 um2. One
 tie cell for every 8 SRAM inputs in place of one for each would give back
-about 10,400 um2 (estimated from the pin count). Together these are about
-0.5% of the B0 core, so B0 takes none of them and is sized on A0's area as
-it stands.
+about 10,400 um2 (estimated from the pin count). Together these are
+22,492 um2, or 0.72% of the B0 core (0.39% without the estimated tie
+cells), so B0 takes none of them and is sized on A0's area as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -1622,8 +1624,11 @@ The middle band between the bank pairs shrinks from 398.90 um to 308.18 um
 (core y 539.54 to 847.72 um) and still holds the 200 um region of the tone
 pins. The gap keeps its 60 um, because the same write buses of ``u_bank4``
 to ``u_bank7`` and clock branches pass through it as in A0 (75 nets beside
-the south pair), and at 60 um it holds 187 tracks a layer after the routing
-adjustments.
+the south pair). After the routing adjustments it holds 62 tracks on Metal2
+and 125 on Metal4. The rows run through it, so their Metal1 rails cross it,
+and on the B0 core the TopMetal1 straps at core x 1,828.0 um (``VSS``) and
+1,836.2 um (``VDD``) fall inside it, whose via stacks take about 6 tracks
+each on Metal2 and Metal4. About 169 tracks remain for the 75 nets.
 
 Pins of B0
 ~~~~~~~~~~
