@@ -12,7 +12,7 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final layout of each revision into
-``build/handoff/a0`` and ``build/handoff/a1``, rebuilding a layout first
+``build/handoff/a0``, ``build/handoff/a1`` and ``build/handoff/b0``, rebuilding a layout first
 when the RTL, a patch or a flow input has changed. The timing and parasitic
 views come in one file for each of the corners ``slow_1p08V_125C``,
 ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, and the constraints in one file
@@ -305,3 +305,63 @@ Firmware that must run on both revisions can tell them apart by ``STATUS``
 bit 7 only after an overflow, because ``ID`` is the same. Where the MAC's
 pilot plan depends on the revision, the revision has to be known to the
 MAC from the board or chip identification, not from this block.
+
+Revision B0
+-----------
+
+Revision B0 is a new base-layer layout of the A1 function on a smaller die,
+so every layer of its GDS differs from A1's, and the chip needs B0's own
+LEF view, netlist, SPEF, timing views and GDS. Its behaviour at the ports,
+its register map and its ``ID`` value are those of A1, and firmware written
+for A1 runs on B0 unchanged. The table of A1's changes for firmware above
+holds for B0 as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A1
+     - B0
+   * - die
+     - 2,379.36 x 1,500.66 um (3,570,610 um2)
+     - 2,279.04 x 1,409.94 um (3,213,310 um2)
+   * - core, lower-left corner at (10.08, 11.34) um
+     - 2,359.20 x 1,477.98 um (4,915 sites, 391 rows)
+     - 2,258.88 x 1,387.26 um (4,706 sites, 367 rows)
+   * - west pins, Metal3
+     - y 375.90 to 1,125.18 um
+     - y 353.22 to 1,057.14 um
+   * - east pins, Metal3, on the east edge
+     - x 2,379.00, y 650.58 to 684.18 um
+     - x 2,278.68, y 605.22 to 752.22 um
+   * - south register and scan pins, Metal2
+     - x 647.52 to 943.20 um
+     - x 647.52 to 862.56 um
+   * - ``clk_core``, ``rst_core_n``, Metal2
+     - x 68.64 and 69.60 um
+     - the same
+   * - TopMetal1 supply straps, full height
+     - 32 ``VSS``, 31 ``VDD``
+     - 30 ``VSS``, 30 ``VDD``, the same pitch and offset from the core's
+       west edge
+   * - macros
+     - 13, as in the specification's section Macro placement
+     - the same 13, placed as in its section Macro placement of B0
+
+Pins keep their edges and their order rules, but each pin moves, so the
+chip's routes to the block must be made again from B0's LEF view. The
+pin regions and the die are given in the specification (section Pins of
+B0). The core clock still enters at the south-west corner, within 70 um of
+it, and the tone stream and ``clk_ifft`` on the east edge. The supply
+straps keep the pitch and offset of A0, so the chip's TopMetal2 straps may
+keep their pitch, but they must cover a die 100 um narrower and 91 um
+lower. The static IR drop is judged on B0 with the same feed points, at the
+north and south ends of each strap.
+
+The netlist is a new layout of A1's synthesis, so buffer, hold, clock and
+spare cell names differ from A1's, and so does the order of the scan chains
+inside each of the 16 chains, whose lengths stay 717 or 718, 282 and 81.
+B0 has its own 105 spare clusters for a later metal-only stepping, at the
+same grid as A0's over the smaller core. Port budgets, modes and clocks are
+those of A1, and B0 meets them with its own views (sign-off run
+b0-signoff).

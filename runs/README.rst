@@ -130,3 +130,23 @@ the standard-cell area with macros, from the placed or routed database.
      - 0
      - 2,199,421 (63%)
      - ``release-1.0.rst``
+   * - b0-trial
+     - d2bdec7 (no ECO)
+     - B0 GDS, sign-off layout groups
+     - -0.075 (sign-off)
+     - -0.125
+     - +0.018 (shift, fast)
+     - 2 on 2 edges
+     - 0
+     - 2,199,687 (70.7%)
+     - ``b0-trial.rst``
+   * - b0-signoff
+     - 2698eca
+     - B0 GDS with the routed-database ECO, whole sign-off PASS
+     - +0.210 (sign-off)
+     - 0.00
+     - +0.018 (shift, fast)
+     - 2 on 2 edges, before the ECO
+     - 0
+     - 2,201,176 (70.2%)
+     - ``b0-signoff.rst``, ``b0-vs-a0.rst``
