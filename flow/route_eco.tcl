@@ -16,6 +16,32 @@ proc note {text} {
 # routed wires read with the kit's extraction rules. they hold one nominal corner, so the capacitance unit
 # of the parasitics is scaled to each RC extreme as sign-off reads it
 define_process_corner -ext_model_index 0 X
+
+# the platform's wire values for estimates overwrite the cut resistances of the technology LEF, which
+# extraction takes per via, so they are set back from the LEF
+set layer ""
+set cut 0
+set cuts 0
+set lef [open $::env(TECH_LEF)]
+foreach line [split [read $lef] \n] {
+    if {[regexp {^LAYER (\S+)} $line - name]} {
+        set layer $name
+        set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+        set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line - ohms]} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        incr cuts
+    } elseif {[regexp {^END } $line]} {
+        set cut 0
+    }
+}
+close $lef
+if {$cuts < 6} {
+    error "route eco: $cuts cut resistances in $::env(TECH_LEF)"
+}
+note "cut resistances set from the technology LEF: $cuts"
+
 proc extract {} {
     set nominal $::env(DLMAP_ECO_DIR)/nominal.spef
     extract_parasitics -ext_model_file $::env(DLMAP_ECO_RULES)
@@ -34,8 +60,11 @@ proc extract {} {
     }
 }
 
+# the functional constraints disable the scan input checks, and sourcing them again for shift mode
+# does not bring those checks back, so the disable is lifted first
 proc mode {name} {
     set ::mode $name
+    unset_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrb*]
     source $::env(DLMAP_SDC)
     if {$name eq "func"} {
         source $::env(DLMAP_SRAM_CLOCK_PINS)
