@@ -66,3 +66,28 @@ names the A1 design file that ``make a1_source`` writes, and its shell had
 no ``wait -n``. The A1 run was started again by hand with the target's own
 command, and the target now builds the A1 sources first and waits for each
 run by its process id.
+
+Density
+-------
+
+The deck's density rules need fill, which no sign-off run of the block
+includes ("density was not checked"). They were run once on the A0 layout,
+from a copy of the A0 configuration with ``density = true`` and the extra
+rules left out (14 minutes), to know where the block stands before the
+chip's fill. The main rules passed again, and twelve density rules failed,
+each on the whole die or on 800 um windows.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 15 items passed, 832 s
+           fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+           fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.'
+           fail rule/M2Fil.h: 15 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00'
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+
+The others are ``M2.j`` to ``M5.j``, ``M3Fil.h`` to ``M5Fil.h`` and
+``TM1.c``. Every one is a minimum density, which only fill shapes can meet:
+the block draws no Activ or metal fill, and TopMetal2 is left entirely to
+the chip. They are not faults of the block's drawing and do not count in its
+sign-off, but the chip's fill must bring every window of the block's area
+to these minimums, and the chip's DRC must include the density rules.

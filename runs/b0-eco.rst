@@ -1,5 +1,5 @@
-B0 sign-off with the routed-database ECO
-========================================
+B0 with the first routed-database ECO
+=====================================
 
 The B0 layout of commit 2698eca was built from a clean B0 folder with
 ``make b0_layout`` and signed off with ``signoff run signoff/dlmap_b0.toml
@@ -12,7 +12,9 @@ layout.
 
 The ECO read the trial's miss within 15 ps of sign-off (-0.060 ns against
 -0.075 ns), because it extracts with the kit's rules and scales the
-capacitance by 1.12 and 0.88 as sign-off does. Setup repair upsized two
+capacitance by 1.12 and 0.88 as sign-off does. This run passed sign-off
+and was superseded by run b0-signoff, whose ECO also sees the hold of the
+scan inputs. Setup repair upsized two
 cells, the ``sg13g2_nand2_1`` and the ``sg13g2_buf_1`` that drove the long
 crossbar wires of the trial's worst path. Hold repair added 194 buffers
 and resized 64 cells, and the router took the 462 nets of the 258 changed
@@ -34,7 +36,7 @@ cells again with no violation left.
 
    * - Figure
      - b0-trial
-     - b0-signoff
+     - b0-eco
    * - setup, slow, func (ns)
      - -0.075
      - +0.210
@@ -63,10 +65,21 @@ cells again with no violation left.
 The worst hold path did not move. It is the head of scan chain 11 at a
 spare flop (``spare_10_7_flop0`` to the SCD pin of a ``u_bank4`` queue
 register) in shift mode at the fast corner, +0.018 ns at sign-off. The ECO
-reads the shift-mode hold of that path higher than sign-off does and left
-it alone, so its own figure of +0.091 ns after repair is not the sign-off
-figure. Sign-off's +0.018 ns meets the limit, with less in hand than A0's
-+0.054 ns.
+did not see it. Its session starts from the flow's functional constraints,
+which disable every CLK to SCD check, and sourcing the shift constraints
+over them left that disable in place, so no scan input was timed in its
+shift mode. Read alone with the ECO's own parasitics, the path gave
++0.041 ns against sign-off's +0.018 ns, because the platform's estimate
+values had replaced the technology LEF's via resistances (2 ohm in place of
+20 for Via1 to Via4) before extraction. Both are mended in the ECO of run
+b0-signoff, which lifts the disable before each shift-mode timing and sets
+the cut resistances back from the LEF.
+
+The flow's own shift-mode hold repair on the global routes (the global-route
+hook) has the same blind spot, because it too sources the shift constraints
+over the functional ones. A0 and A1 are kept as released, with +0.054 ns of
+hold at sign-off on that kind of path, and B0's ECO now covers it after
+routing.
 
 The own checks on this layout: utilization 68.8% placed against the planned
 69%, 16 chains of 717 or 718, 282 and 81 flops, all returning their pattern
