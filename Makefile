@@ -103,8 +103,11 @@ check_clock_tree = DLMAP_DEF=$< DLMAP_CORNER=$(1) DLMAP_LEFS="$(LAYOUT_LEFS)" DL
 	$(OPENROAD) -no_splash -exit -threads $(THREADS) checks/clock_tree.tcl > $(CHECKS_DIR)/clock_tree_$(1).log 2>&1; \
 	status=$$?; sed -n '/^clk_core/,$$p' $(CHECKS_DIR)/clock_tree_$(1).log; [ $$status -eq 0 ] || { tail -3 $(CHECKS_DIR)/clock_tree_$(1).log; exit 1; }
 
+# the trees are checked on the routed layout, or on the final one where an ECO follows routing
+TREE_DEF ?= $(BUILD)/route/dlmap.def
+
 .PHONY: clock_tree_check picture
-clock_tree_check: $(BUILD)/route/dlmap.def
+clock_tree_check: $(TREE_DEF)
 	mkdir -p $(BUILD)/checks
 	@$(call check_clock_tree,slow,$(call corner_libs,slow_1p08V_125C,slow_1p08V_125C))
 	@$(call check_clock_tree,fast,$(call corner_libs,fast_1p32V_m40C,fast_1p32V_m55C))
@@ -116,7 +119,7 @@ check_reset_tree = DLMAP_DEF=$< DLMAP_CORNER=$(1) DLMAP_LEFS="$(LAYOUT_LEFS)" DL
 	status=$$?; sed -n '/^rst_/,$$p' $(CHECKS_DIR)/reset_tree_$(1).log; [ $$status -eq 0 ] || { tail -3 $(CHECKS_DIR)/reset_tree_$(1).log; exit 1; }
 
 .PHONY: reset_tree_check
-reset_tree_check: $(BUILD)/route/dlmap.def
+reset_tree_check: $(TREE_DEF)
 	mkdir -p $(BUILD)/checks
 	@$(call check_reset_tree,slow,$(call corner_libs,slow_1p08V_125C,slow_1p08V_125C))
 	@$(call check_reset_tree,fast,$(call corner_libs,fast_1p32V_m40C,fast_1p32V_m55C))
