@@ -1684,5 +1684,8 @@ wires with the kit's rules, scales their capacitance by 1.12 for the slow
 corner and 0.88 for the fast one, repairs setup in functional mode with
 0.1 ns in hand without moving cells or rebuilding logic, repairs hold in
 both modes with 0.05 ns in hand, legalizes, routes every net of a changed
-cell again and fills. A0 and
-A1 have no such stage.
+cell again and fills. Before it extracts, it sets the via resistances back
+to those of the technology LEF, which the layout flow's estimate values
+replace. Before it times shift mode, it lifts the functional mode's disable
+of the scan input checks, which sourcing the shift constraints would leave
+in place. A0 and A1 have no such stage.

@@ -140,13 +140,23 @@ the standard-cell area with macros, from the placed or routed database.
      - 0
      - 2,199,687 (70.7%)
      - ``b0-trial.rst``
-   * - b0-signoff
+   * - b0-eco
      - 2698eca
-     - B0 GDS with the routed-database ECO, whole sign-off PASS
+     - B0 GDS with the first routed-database ECO, whole sign-off PASS
      - +0.210 (sign-off)
      - 0.00
      - +0.018 (shift, fast)
      - 2 on 2 edges, before the ECO
      - 0
      - 2,201,176 (70.2%)
+     - ``b0-eco.rst``
+   * - b0-signoff
+     - 6b0e4de
+     - B0 GDS with the mended ECO, whole sign-off PASS
+     - +0.210 (sign-off)
+     - 0.00
+     - +0.093 (func and shift, fast)
+     - 2 on 2 edges, before the ECO
+     - 0
+     - 2,203,170 (70.3%)
      - ``b0-signoff.rst``, ``b0-vs-a0.rst``

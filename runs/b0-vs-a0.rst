@@ -3,7 +3,7 @@ B0 against A0
 
 B0 lays out A1's function again on 90% of A0's die. The A0 figures are
 those of the release 1.0 run (commit 68cfbfe, identical to run
-closure-a0), and the B0 figures those of run b0-signoff (commit 2698eca).
+closure-a0), and the B0 figures those of run b0-signoff (commit 6b0e4de).
 Both are the sign-off command's, except the clock and reset tree, spare and
 scan figures, which are the project's own checks on the same layouts.
 
@@ -35,12 +35,12 @@ scan figures, which are the project's own checks on the same layouts.
      -
    * - utilization, placed and final
      - 61.9%, 63.1%
-     - 68.8%, 70.2%
-     - +7.1 points
+     - 68.8%, 70.3%
+     - +7.2 points
    * - placed cells, cell area (um2)
      - 60,731, 1,123,197
-     - 60,959, 1,124,955
-     - +0.2%
+     - 61,225, 1,126,949
+     - +0.3%
    * - synthesized cells
      - 47,000
      - 46,980 (A1 RTL)
@@ -51,11 +51,11 @@ scan figures, which are the project's own checks on the same layouts.
      - -0.198
    * - hold, worst (ns)
      - +0.054 (shift, fast)
-     - +0.018 (shift, fast)
-     - -0.036
+     - +0.093 (func and shift, fast)
+     - +0.039
    * - hold, func, fast (ns)
      - +0.095
-     - +0.088
+     - +0.093
      -
    * - global-route overflow
      - 0
@@ -67,7 +67,7 @@ scan figures, which are the project's own checks on the same layouts.
      -
    * - wire length (um), vias
      - 4,560,933, 517,924
-     - 4,552,521, 516,207
+     - 4,553,952, 517,170
      - -0.2%
    * - core clock insertion, skew, slow (ns)
      - 1.974, 0.459
@@ -102,8 +102,9 @@ scan figures, which are the project's own checks on the same layouts.
      - 86.7%, 95.0%
      -
 
-The cell area barely moves: the routed-database ECO adds 1,758 um2 of hold
-buffers and upsized cells, while the shorter die saves a little wire. The
+The cell area barely moves: the routed-database ECO adds 3,483 um2 of hold
+buffers and upsized cells over the trial, while the shorter die saves a
+little wire. The
 setup slack falls by 0.2 ns because the crossbar's wires to the east bank
 column grow relative to the die, and the ECO restores only what sign-off
 needs plus 0.1 ns. The global-route overflow of B0 sits on two edges against
