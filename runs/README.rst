@@ -7,6 +7,10 @@ parasitics before the clock tree and extracted ones after routing. Overflow
 is global-route overflow, and DRC is the router's violation count. Area is
 the standard-cell area with macros, from the placed or routed database.
 
+The pictures ``layout.png`` (A0) and ``layout-b0.png`` (B0) are drawn by
+``flow/picture.tcl`` from each revision's final DEF, 640 and 613 pixels
+wide, so that both show the same scale (``DLMAP_IMAGE_WIDTH``).
+
 .. list-table::
    :header-rows: 1
 
