@@ -164,3 +164,13 @@ wide, so that both show the same scale (``DLMAP_IMAGE_WIDTH``).
      - 0
      - 2,203,170 (70.3%)
      - ``b0-signoff.rst``, ``b0-vs-a0.rst``
+   * - release-1.1
+     - e25d7b0
+     - clean clone, A0, A1 and B0, release sign-off PASS
+     - +0.408 (A0, A1), +0.210 (B0)
+     - 0.00
+     - +0.054 (A0, A1), +0.093 (B0)
+     - 0 (A0), 2 on 2 edges (B0)
+     - 0
+     - 2,199,418 (63%), 2,203,170 (70%)
+     - ``release-1.1.rst``

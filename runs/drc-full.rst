@@ -7,7 +7,7 @@ the release layouts of A0 and A1: it writes a copy of each sign-off
 configuration under ``build/drc_full`` without ``extra_rules = false`` and
 with a patience of 16, and runs ``signoff run COPY --only drc`` on both side
 by side, each on 7 cores and in its own folder. The layouts were built
-again from an empty build folder at commit c10582a, whose flow is that of
+again from an empty build folder at commit bafb9b0, whose flow is that of
 release 1.0, and A0's final DEF is identical to that of the release 1.0 run.
 
 Both runs passed with no marker. Each ran 862 KLayout rules in nine parts,
