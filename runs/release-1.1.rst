@@ -85,7 +85,10 @@ drc-full with no marker, and not on B0.
 
 The B0 figures equal those of run b0-signoff to the last digit that the
 sign-off prints. CI's script passed on a clean clone of commit 63fce24,
-whose flow and checks are those of e25d7b0, in 2,148 s beside this run.
+whose flow and checks are those of e25d7b0, in 2,148 s beside this run,
+and on a clean clone of dd888d9, which adds documents only, in 2,072 s on
+an otherwise idle machine. B0's flow, own checks, early check and layout
+sign-off groups add about 8 minutes to CI, which now takes about 35.
 
 Not judged by the release: the DRC's extra rules on B0, the kit's density
 rules (run drc-full gives them on A0 before fill), and the five surviving
