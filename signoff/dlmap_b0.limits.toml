@@ -98,3 +98,8 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.58
 max = 1.62
+
+# power on the workload at the typical corner, with every register group that holds its value behind a clock gate
+[[goal]]
+figure = "power_mw"
+max = 15.0
