@@ -4,10 +4,13 @@ LANES = $(shell sed -n 's/.*LANES = \([0-9]*\);.*/\1/p' rtl/dlmap_pkg.sv | head 
 KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-.PHONY: test ci model_test functional unit_test xcheck change_points early equivalence layout_signoff
+.PHONY: test ci check_test model_test functional unit_test xcheck change_points early equivalence layout_signoff
 
 # quick functional tests
-test: model_test functional unit_test xcheck benches
+test: model_test check_test functional unit_test xcheck benches
+
+check_test:
+	python3 -m pytest -q tests/checks
 
 model_test:
 	python3 -m pytest -q model/tests
