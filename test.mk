@@ -10,7 +10,7 @@ SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 test: model_test check_test functional unit_test xcheck benches
 
 check_test:
-	python3 -m pytest -q tests/checks
+	python3 -m pytest -q tests/checks tests/lockstep
 
 model_test:
 	python3 -m pytest -q model/tests
@@ -80,7 +80,7 @@ a1_layout_signoff: $(BUILD)/a1/final/dlmap.gds $(BUILD)/a1/synth/dlmap.v
 	$(SIGNOFF) run signoff/dlmap_a1.toml --only frozen,placement,macros,grid,routing,antenna,slack,clocks,electrical --out $(BUILD)/signoff/layout_a1
 
 ci: test gds floorplan_check spares_check change_points scan_sim clock_tree_check reset_tree_check early layout_signoff equivalence \
-	a1 a1_layout_signoff b0 b0_early b0_layout_signoff
+	a1 a1_layout_signoff b0 b0_early b0_layout_signoff b0_gating
 
 $(BUILD)/place/dlmap.v: $(BUILD)/place/dlmap.def
 	$(call write_netlist,$(BUILD)/place/dlmap.odb,$@)
@@ -101,4 +101,6 @@ signoff: gds floorplan_check spares_check change_points scan_sim clock_tree_chec
 	$(SIGNOFF) run signoff/dlmap.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dlmap || status=1; \
 	$(SIGNOFF) run signoff/dlmap_a1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dlmap_a1 || status=1; \
 	$(SIGNOFF) run signoff/dlmap_b0.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dlmap_b0 || status=1; \
+	python3 checks/gating_report.py $(B0)/final/dlmap.v $(BUILD)/signoff/dlmap_b0/power/instances.tsv \
+	  --json $(BUILD)/signoff/gating_b0.json || status=1; \
 	exit $$status

@@ -1,0 +1,98 @@
+`ifndef LOCKSTEP_BENCH
+  `define LOCKSTEP_BENCH dlmap_tb
+`endif
+
+module lockstep_top;
+
+  `LOCKSTEP_BENCH u_tb ();
+
+  // revision A1 beside the bench's own design, on the same inputs
+  logic        a1_desc_ready;
+  logic        a1_tone_valid;
+  logic [15:0] a1_tone_data;
+  logic        a1_tone_first;
+  logic        a1_tone_last;
+  logic        a1_reg_ack;
+  logic [31:0] a1_reg_rdata;
+  logic [15:0] a1_scan_out;
+
+  a1_dlmap u_a1 (
+    .clk_core     (u_tb.dut.clk_core),
+    .rst_core_n   (u_tb.dut.rst_core_n),
+    .clk_ifft     (u_tb.dut.clk_ifft),
+    .rst_ifft_n   (u_tb.dut.rst_ifft_n),
+    .clk_reg      (u_tb.dut.clk_reg),
+    .rst_reg_n    (u_tb.dut.rst_reg_n),
+    .desc_valid   (u_tb.dut.desc_valid),
+    .desc_ready   (a1_desc_ready),
+    .desc_data    (u_tb.dut.desc_data),
+    .desc_last    (u_tb.dut.desc_last),
+    .frame_strobe (u_tb.dut.frame_strobe),
+    .tone_valid   (a1_tone_valid),
+    .tone_ready   (u_tb.dut.tone_ready),
+    .tone_data    (a1_tone_data),
+    .tone_first   (a1_tone_first),
+    .tone_last    (a1_tone_last),
+    .reg_req      (u_tb.dut.reg_req),
+    .reg_we       (u_tb.dut.reg_we),
+    .reg_addr     (u_tb.dut.reg_addr),
+    .reg_wdata    (u_tb.dut.reg_wdata),
+    .reg_ack      (a1_reg_ack),
+    .reg_rdata    (a1_reg_rdata),
+    .scan_en      (u_tb.dut.scan_en),
+    .scan_mode    (u_tb.dut.scan_mode),
+    .scan_in      (u_tb.dut.scan_in),
+    .scan_out     (a1_scan_out)
+  );
+
+  // output comparison
+  longint checks;
+  longint mismatches;
+
+  task automatic compare(string clock);
+    string differences;
+
+    if (a1_desc_ready !== u_tb.dut.desc_ready)
+      differences = {differences, $sformatf(" desc_ready a1 %b b0 %b", a1_desc_ready, u_tb.dut.desc_ready)};
+    if (a1_tone_valid !== u_tb.dut.tone_valid)
+      differences = {differences, $sformatf(" tone_valid a1 %b b0 %b", a1_tone_valid, u_tb.dut.tone_valid)};
+    if (a1_tone_data !== u_tb.dut.tone_data)
+      differences = {differences, $sformatf(" tone_data a1 %h b0 %h", a1_tone_data, u_tb.dut.tone_data)};
+    if (a1_tone_first !== u_tb.dut.tone_first)
+      differences = {differences, $sformatf(" tone_first a1 %b b0 %b", a1_tone_first, u_tb.dut.tone_first)};
+    if (a1_tone_last !== u_tb.dut.tone_last)
+      differences = {differences, $sformatf(" tone_last a1 %b b0 %b", a1_tone_last, u_tb.dut.tone_last)};
+    if (a1_reg_ack !== u_tb.dut.reg_ack)
+      differences = {differences, $sformatf(" reg_ack a1 %b b0 %b", a1_reg_ack, u_tb.dut.reg_ack)};
+    if (a1_reg_rdata !== u_tb.dut.reg_rdata)
+      differences = {differences, $sformatf(" reg_rdata a1 %h b0 %h", a1_reg_rdata, u_tb.dut.reg_rdata)};
+    if (a1_scan_out !== u_tb.dut.scan_out)
+      differences = {differences, $sformatf(" scan_out a1 %h b0 %h", a1_scan_out, u_tb.dut.scan_out)};
+
+    checks++;
+    if (differences != "") begin
+      mismatches++;
+      if (mismatches <= 10)
+        $display("LOCKSTEP MISMATCH at %0t after %s:%s", $realtime, clock, differences);
+    end
+  endtask
+
+  // one process a clock, so that edges of two clocks less than 100 ps apart are both checked
+  always @(u_tb.dut.clk_core) begin
+    #100ps;
+    compare("clk_core");
+  end
+
+  always @(u_tb.dut.clk_ifft) begin
+    #100ps;
+    compare("clk_ifft");
+  end
+
+  always @(u_tb.dut.clk_reg) begin
+    #100ps;
+    compare("clk_reg");
+  end
+
+  final $display("LOCKSTEP checks %0d mismatches %0d", checks, mismatches);
+
+endmodule
