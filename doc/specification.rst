@@ -1405,15 +1405,19 @@ constant in functional mode and needs no timing exception. Shift runs at
 Revision B0
 -----------
 
-Stepping B0 is a new base-layer layout of the A1 function on a smaller die.
-Its RTL is the frozen RTL with the A1 patch, synthesized from the A1 source
-tree with the A0 script, so the ports, their timing, the registers and the
-``ID`` value are those of A1. The chip carries three copies of the block,
-and B0 gives back area. Its die must not exceed 3,213,500 um2, or 90% of the
-A0 die, and its width over height must lie between 1.58 and 1.62. Every
-other target of the block stands as for A0, except the starting utilization
-of 62%, which the die cap replaces with B0's own 69% (section Outline of
-B0). A0 and A1 keep their own outline.
+Stepping B0 is a new base-layer layout of the A1 function on a smaller die,
+with clock gating throughout. Its RTL is the frozen RTL with the A1 patch and
+a second patch that gates the clock of every register group that holds its
+value in most cycles (section Clock gating of B0). It is synthesized from
+B0's own source tree with the A0 script, so the ports, their timing and the
+``ID`` value are those of A1, and every output equals A1's in every cycle.
+The chip carries three copies of the block, and B0 gives back area and
+power. Its die must not exceed 3,213,500 um2, or 90% of the A0 die, its
+width over height must lie between 1.58 and 1.62, and its power on the
+workload must not exceed 15.0 mW. Every other target of the block stands as
+for A0, except the starting utilization of 62%, which the die cap replaces
+with B0's own 69% (section Outline of B0). A0 and A1 keep their own outline
+and their ungated registers.
 
 Outline of B0
 ~~~~~~~~~~~~~
@@ -1689,3 +1693,382 @@ to those of the technology LEF, which the layout flow's estimate values
 replace. Before it times shift mode, it lifts the functional mode's disable
 of the scan input checks, which sourcing the shift constraints would leave
 in place. A0 and A1 have no such stage.
+
+Clock gating of B0
+~~~~~~~~~~~~~~~~~~
+
+B0 gates the clock of every register group that holds its value in most
+cycles, so that its power on the workload at the typical corner is at most
+15.0 mW. In release 1.1, 1,821 of B0's 10,405 flops took their clock with no
+gate and drew 8.85 mW of its 18.28 mW, about 4.9 uW each whether they loaded
+or not, and the 380 clock buffers above the gates drew another 5.54 mW
+(run b0-gating-baseline). A gated flop that holds draws about 0.14 uW.
+Gating about 1,650 flops is therefore worth some 7.5 mW, and it also takes
+most sinks off the tree above the gates.
+
+The gating is a second RTL patch, applied to a copy of the A1 sources after
+the A1 patch. The frozen RTL stays as it is. Every gate is a ``clock_gate``
+(the kit's latch-based ``sg13g2_slgcp_1``), and its test enable is
+``scan_en``. A gate in front of registers with a reset has ``!rst_n`` in its
+enable, as the A0 gates do. Registers with the same enable share one gate. A
+group of fewer than three flops keeps its clock, because a gate costs about
+as much as three flops. No port of ``dlmap`` changes in any cycle, and no
+port is added.
+
+An enable that the RTL states (``if (load) q <= d``) is taken as it stands,
+and the register then loads from the gated clock with no hold multiplexer. A
+register that is written in every cycle takes an enable derived from the
+condition under which its value can change, and the tables below give the
+reason why it can't change otherwise. Some derived enables are use-based
+instead. Such a register is loaded in every cycle in which a reader uses it,
+and may hold an older value than in A1 in the cycles in which nothing reads
+it. These are marked "use" and differ from A1 inside, never at the ports.
+
+Gated register groups
+^^^^^^^^^^^^^^^^^^^^^
+
+Load counts are the gate's open cycles in the workload run, out of about
+69,900 core cycles or 48,200 IFFT cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Register groups
+     - Flops
+     - Enable
+     - Kind
+   * - SRAM wrappers
+     - ``u_bank*.b_rdata``
+     - 128
+     - ``read_q``, the registered ``b_re``
+     - derived
+   * - SRAM wrappers
+     - ``u_msg_buf*.rdata``, ``u_coded_buf*.rdata``
+     - 128
+     - ``read_q``, the registered ``req && !we``
+     - derived
+   * - encoder
+     - ``state``
+     - 4
+     - ``encoding | frame_ready``
+     - derived
+   * - encoder
+     - ``burst``, ``cut``, ``burst_*``, ``bytes_left``, ``slot_count``,
+       ``block_q``, ``couples``, ``dlmap_end``, ``index``,
+       ``circulation1``, ``circulation2``, ``ctc_addr``, ``ctc_wdata``
+     - 101
+     - their stated loads
+     - stated
+   * - encoder
+     - ``drain``
+     - 3
+     - ``PASS_ISSUE | PASS_DRAIN | OUTPUT & !order_busy``
+     - derived
+   * - encoder
+     - ``tag_valid``, ``tag_prime``, ``tag_swap``
+     - 9
+     - ``PASS_ISSUE | tag_valid[0..2]``
+     - derived
+   * - encoder
+     - ``cb_state[0..1]``
+     - 4
+     - ``finish | cb_take | cb_release | zone_abort``
+     - derived
+   * - encoder
+     - ``u_sequencer``, ``u_randomizer.state``, ``u_address``,
+       ``u_constituent.state``, ``u_cc.history``, ``u_source``, ``u_writer``
+       and the ``u_order`` control (``turbo`` to ``second_parity``)
+     - 230
+     - their stated loads
+     - stated
+   * - encoder
+     - ``u_store.partial[0..3]``, ``partial_chain``, ``partial_group``,
+       ``partial_flip``
+     - 67
+     - ``read_valid``
+     - use
+   * - encoder
+     - ``u_order.stage_*``, ``middle_*``, ``read_*`` pipeline fields
+     - 34
+     - ``start | busy``, ``stage_valid``, ``middle_valid``
+     - use
+   * - message assembler
+     - ``port_wdata``, ``port_bmask``
+     - 64
+     - the states that write the port, the first ``ACCEPT`` after an
+       overflowed ``PACK`` and the first ``DRAIN`` cycle
+     - derived
+   * - message assembler
+     - ``port_addr``
+     - 9
+     - the states that can raise ``port_req``
+     - use
+   * - message assembler
+     - ``u_crc.state``
+     - 32
+     - ``start | step_word | step_byte``, the restart narrowed to
+       ``PAD | CRC_FIRST``
+     - stated
+   * - message assembler
+     - ``read_data``
+     - 32
+     - ``tag_valid[2]``
+     - use
+   * - message assembler
+     - ``tag_valid``, ``tag_bytes[0..3]``, ``byte_shift``
+     - 36
+     - ``READ | DRAIN``
+     - derived
+   * - message assembler
+     - ``u_prefix.prefix``, ``rounded``, ``slots``, ``repetition_held``
+     - 45
+     - ``state == HEADER``
+     - derived
+   * - message assembler
+     - ``dl_end``, ``ul_end``, ``dl_body``, ``ul_body``, ``read_word``
+     - 50
+     - their stated loads
+     - stated
+   * - message assembler
+     - ``header_index``
+     - 4
+     - ``HEADER | header_index != 0``
+     - derived
+   * - message assembler
+     - ``state``, ``port_req``
+     - 5
+     - ``state != ACCEPT | accept``
+     - derived
+   * - message assembler
+     - ``u_frames.count``, ``write_index``, ``read_index``
+     - 10
+     - ``push | pop``
+     - derived
+   * - descriptor input
+     - ``skid_word``
+     - 39
+     - ``accept``
+     - use
+   * - descriptor input
+     - ``count``, ``write_index``, ``read_index``
+     - 7
+     - ``skid_valid | pop``
+     - derived
+   * - registers
+     - ``pilot_seed``
+     - 7
+     - ``write & addr == PILOT_SEED``
+     - stated
+   * - crossbar
+     - ``staged_valid``, ``staged_first``, ``staged_count[*]``,
+       ``tail_column[*]``, ``tail_row[*]``
+     - 88
+     - ``|lane_valid | |staged_valid``
+     - derived
+   * - crossbar
+     - ``age_seen``
+     - 16
+     - ``handoff_clear | |staged_first``
+     - derived
+   * - crossbar
+     - ``handoff_max``
+     - 5
+     - ``handoff_clear | age_loaded``, the age enable one cycle later
+     - derived
+   * - crossbar
+     - ``written[s]``, ``written_step[s]`` for each of 4 symbols
+     - 56
+     - a bank write or step of that symbol, or its release
+     - derived
+   * - crossbar
+     - ``write_symbol``, ``sym_wr_ptr_gray``
+     - 6
+     - ``release_symbol``
+     - stated
+   * - crossbar queues
+     - ``stored_count``
+     - 40
+     - ``write_count != dequeue``
+     - derived
+   * - crossbar queues
+     - ``head_column``, ``head_row``
+     - 40
+     - ``dequeue``
+     - stated
+   * - read side
+     - ``subcarrier``, ``issue_symbol``
+     - 13
+     - ``issue``
+     - stated
+   * - read side
+     - ``read_addr``, ``tag[0]``, ``tag[1]``, ``tag[2]``
+     - 30
+     - ``issue``, ``tag_valid[0]``, ``tag_valid[1]``
+     - use
+   * - read side
+     - ``bank_re``
+     - 8
+     - ``issue | tag_valid[0]``
+     - derived
+   * - read side
+     - ``skid[0..3]``, ``read_count``, ``sym_rd_ptr_gray``
+     - 82
+     - their stated loads
+     - stated
+   * - coded reader
+     - ``advance_count``, ``zone_cycles``, ``zone_total_cycles``,
+       ``plan_*``, ``read_*``, ``carry_*``, ``s0_*``, ``s1_*``, ``s2_uses``,
+       ``group_*``
+     - 116
+     - their stated loads
+     - stated
+   * - coded reader
+     - ``entry_age[0..3]``, ``entry_dirty``
+     - 20
+     - a landing, an age below 15, or a stall that finds an entry clean
+     - derived
+
+The derived enables rest on these facts of the RTL:
+
+* A read capture register loads the macro output, which changes only at a
+  clock edge with a read. The kit's single-port model writes ``dr_r`` only
+  under ``MEN && REN`` (the wrapper ties ``REN`` to ``!we``), and the
+  two-port model writes port B's output only under ``B_MEN && B_REN``. The
+  output is therefore the word already captured after every edge without a
+  read, and ``read_q`` (one new ungated flop in each of 12 wrappers) opens
+  the gate in the cycle after a read.
+* A counter or accumulator holds while its step is zero. This covers the
+  crossbar tails (``arrivals`` is zero with no lane valid), ``written`` and
+  ``written_step``, ``stored_count`` (its step is ``write_count -
+  dequeue``), the frame and descriptor FIFO counts and indices, and the
+  coded reader's entry ages, which stop at 15.
+* A register whose next value is zero outside a window, and which is
+  already zero there, holds. This covers the staged flags and counts of the
+  crossbar (``staged_first`` is a subset of ``staged_valid``), ``age_seen``
+  (``age_reached`` needs a staged first tone), the tag valids of the
+  encoder, the message assembler and the read side, ``bank_re``, and
+  ``header_index``, which loads zero outside ``HEADER``.
+* ``handoff_max`` is a function of ``age_seen`` one cycle earlier, or zero
+  after a clear, so it can change only in the cycle after ``age_seen``
+  loaded (``age_loaded``, one new flop) or on a clear.
+* A state register holds in a state whose next state is itself. The
+  encoder's ``IDLE`` without a ready frame and the message assembler's
+  ``ACCEPT`` without a taken descriptor are such states, and
+  ``port_req`` already holds 0 in ``ACCEPT``.
+* The message assembler's port data reloads ``second_data`` and
+  ``second_mask`` outside the states that write the port, and those change
+  only in ``PACK`` and ``CRC_FIRST``, a cycle before the port takes them.
+  The prefix pipeline's inputs (``dl_body``, the work buffer's repetition
+  and CTC) do not change from ``PAD`` to ``DONE``.
+
+The use-based groups are read only beside a valid bit or a request that is
+registered from the same enable: the store's first stage beside
+``partial_valid``, the order pipeline beside its stage valids, the message
+assembler's ``read_data`` beside ``tag_valid[3]``, ``port_addr`` under
+``port_req``, the descriptor FIFO's write word under ``skid_valid``, and the
+read side's address and tags beside their valid bits. Their values match
+A1's in every cycle that a reader uses them, so a register-by-register
+comparison with A1 does not hold for them, while the ports do.
+
+The message assembler's ``overflow`` is computed as a compare on ``dl_end``
+and ``ul_end`` ahead of the add, which keeps the end registers' enables
+short. It differs from the A1 sum only where the add would wrap, and no
+reachable value does.
+
+Groups left ungated
+^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Reason
+   * - reset synchronizers (``u_rst_*``, ``u_reg_if.u_reset_answer``)
+     - 9
+     - synchronizer
+   * - Gray pointer and handshake synchronizers (``u_xbar.u_read_sync``,
+       ``u_read_side.u_write_sync``, ``u_reg_if.u_sync_*``)
+     - 16
+     - synchronizer
+   * - ``u_reg_if`` request and acknowledge levels, ``reg_ack``
+     - 4
+     - register-port handshake, each a single flop
+   * - ``frame_strobe_q``
+     - 1
+     - input pin capture that no valid qualifies
+   * - spare flops
+     - 105
+     - spare cells on ungated core-clock leaves, for a later metal ECO
+   * - ``read_q`` of 12 SRAM wrappers, ``u_xbar.age_loaded``
+     - 13
+     - the enable sources themselves
+   * - ``u_ctc_buf.rdata``
+     - 2
+     - synthesis keeps two bits, less than a gate and a ``read_q``
+   * - single flops and pairs with their own enable or pulses (encoder 17,
+       message assembler 29, descriptor input 2, registers 7, crossbar 9,
+       lanes 8, read side 13, coded reader 18)
+     - 103
+     - fewer than three flops on one enable, or written in every cycle as a
+       one-cycle pulse
+
+No group is left ungated because it loads in nearly every cycle. The
+busiest new gate, the encoder's state gate, opens in 29.6% of the workload's
+core cycles. The read side's ``bank_re`` gate opens in 80% of the IFFT
+cycles and saves little.
+
+Enable timing
+^^^^^^^^^^^^^
+
+The gate latches its enable while the clock is low, so the enable must
+arrive before the rising edge at the gate's clock pin. That pin sees the
+edge earlier than the flops behind the gate by the delay of the tree below
+it, about 0.2 to 0.5 ns. Enables are taken from registers or from short
+logic, and none is computed a cycle early. Before layout, with ideal clocks,
+the deepest new enables are the message assembler's ``read_word`` gate
+(``state_next == READ``, about 24 cells, 3.5 ns of slack), the encoder's
+source issue gate (11 cells, 3.2 ns), and the read side's gates behind the
+``tone_ready`` pin, which has an input delay of 5.0 ns (6 to 7 cells,
+4.9 ns). The ``!rst_n`` terms reach every gate through the reset tree. Before
+layout, with one buffer driving 1,024 pins, ``u_gate_header_index`` misses
+by 0.17 ns, which the layout's reset tree removes. A late enable is repaired
+by placement and sizing, and a group whose enable still misses stays ungated
+and is listed with its path.
+
+Scan and reset
+^^^^^^^^^^^^^^
+
+Every new gate takes ``scan_en`` as its test enable, so every flop shifts in
+scan shift. In capture the gates follow their functional enables. A read
+capture register then keeps a shifted value until the next read, where A1
+reloaded it in every cycle. Reset values and reset styles are those of A1.
+Registers without a reset that share a gate with reset registers load at the
+edges at which reset holds the gate open, which no reader sees. At the edge
+on which a synchronized reset is released the gate is still open, so the
+removal check of every gated flop must hold, as for the A0 gates.
+
+Clock tree of the gated design
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With the gating, the tree above the gates drives 379 clock gates, 254
+ungated flops and 13 SRAM clock pins, in place of 273 gates and 1,821
+ungated flops. The trunk from the south-west entry and the insertion and
+skew limits stay as in section Clocks. A gate is placed beside its flops,
+which its fanout draws it to, and is a node of the tree. The tree's buffers
+are chosen for the slew limit of 0.2 ns at the leaves. The upper levels use
+``sg13g2_buf_8`` at most, because the tree now has about a quarter of its
+former sinks above the gates, and the ``sg13g2_buf_16`` cells that the tree
+builder picks by default drew about twice the power of an ``sg13g2_buf_8``
+each (0.82 mW in 18 cells in the first gated layout, run b0-gating-1).
+
+Checks of the gating
+^^^^^^^^^^^^^^^^^^^^
+
+The gating report on B0's final netlist and the power check's table gives
+the gated share and the power split. The lockstep check plays every run of
+the testbench and of the extra runs with the A1 RTL beside the B0 RTL and
+compares every output port after each edge of every clock. The locked
+testbench, coverage and mutants run on B0's RTL, and sign-off's rtl and
+equivalence checks compare B0's netlists with B0's RTL.
