@@ -15,8 +15,9 @@ ROUTE_ECO ?=
 
 .PHONY: synth floorplan place cts route gds FORCE
 
-# a stage runs again only when the content of its inputs changes
-fingerprint = mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# a stage runs again only when the content of its inputs changes. the sum is written under a name of its own
+# shell, since makes running side by side fingerprint the same stamps.
+fingerprint = mkdir -p $(@D); new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(BUILD)/stamps/synth.sum: FORCE
 	@$(call fingerprint,$(RTL_FILES) $(wildcard $(DESIGN_FILE)) constraints/dlmap.sdc tools/synth.tcl tools/flow.mk)
@@ -117,6 +118,16 @@ check_reset_tree = DLMAP_DEF=$< DLMAP_CORNER=$(1) DLMAP_LEFS="$(LAYOUT_LEFS)" DL
 	DLMAP_SDC=constraints/dlmap.sdc DLMAP_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DLMAP_SPEF=$(CHECKS_DIR)/reset_$(1).spef \
 	$(OPENROAD) -no_splash -exit -threads $(THREADS) checks/reset_tree.tcl > $(CHECKS_DIR)/reset_tree_$(1).log 2>&1; \
 	status=$$?; sed -n '/^rst_/,$$p' $(CHECKS_DIR)/reset_tree_$(1).log; [ $$status -eq 0 ] || { tail -3 $(CHECKS_DIR)/reset_tree_$(1).log; exit 1; }
+
+# setup slack of every clock gate's enable on the routed layout, func mode, slow corner
+.PHONY: gate_enable_check
+gate_enable_check: $(TREE_DEF)
+	mkdir -p $(CHECKS_DIR)
+	DLMAP_DEF=$< DLMAP_CORNER=slow DLMAP_LEFS="$(LAYOUT_LEFS)" DLMAP_LIBS="$(call corner_libs,slow_1p08V_125C,slow_1p08V_125C)" \
+	DLMAP_SDC=constraints/dlmap.sdc DLMAP_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DLMAP_SPEF=$(CHECKS_DIR)/enables.spef \
+	$(OPENROAD) -no_splash -exit -threads $(THREADS) checks/gate_enables.tcl > $(CHECKS_DIR)/gate_enables.log 2>&1; \
+	status=$$?; sed -n '/^gate enables/,/^Startpoint/p' $(CHECKS_DIR)/gate_enables.log | grep -v '^Startpoint\|^\[WARNING'; \
+	[ $$status -eq 0 ] || { tail -3 $(CHECKS_DIR)/gate_enables.log; exit 1; }
 
 .PHONY: reset_tree_check
 reset_tree_check: $(TREE_DEF)

@@ -34,7 +34,7 @@ b0_layout: b0_source
 	$(B0_MAKE) gds
 
 b0_checks: b0_layout
-	$(B0_MAKE) floorplan_check spares_check scan_sim clock_tree_check reset_tree_check xcheck equivalence
+	$(B0_MAKE) floorplan_check spares_check scan_sim clock_tree_check reset_tree_check gate_enable_check xcheck equivalence
 	$(MAKE) --no-print-directory b0_benches b0_lockstep
 
 # every run of the locked testbench and of the extra runs on the B0 RTL
