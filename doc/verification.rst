@@ -787,6 +787,68 @@ Not covered
   three core cycles. The sweep uses the exact edge above, and its read half
   confirms it against the flag's own figures.
 
+Revision B0
+-----------
+
+B0's RTL is A1's with the clock gating patch, and its sign-off
+configuration names B0's own source tree, so the testbench runs, coverage,
+mutants and the rtl check run on the gated RTL. The testbench stays as
+locked. ``make b0_benches`` plays every run of both testbenches on it, and
+``make b0_lockstep`` plays them again with the A1 RTL beside the B0 RTL on
+the same inputs and compares all eight output ports of the two 100 ps after
+each edge of each clock, with four-state compares (``checks/lockstep.py``
+and ``tests/lockstep/lockstep_top.sv``). The A1 copy has every module and
+package renamed, so that both designs stand in one simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check on the B0 RTL
+     - Result (run b0-gating-function)
+   * - testbench runs, both testbenches and A1's extra runs
+     - 23 of 23 pass
+   * - lockstep with A1
+     - 23 of 23 runs, 6,081,518 compares, no mismatch
+   * - lines and branches
+     - 99.4% and 98.7%
+   * - mutants, all and control logic
+     - 27 of 30 and 20 of 20
+   * - zone cycles, lanes, handoff cycles, zone total
+     - 420, 8, 8 and 448, as for A1
+
+The lockstep comparison shows the ports only. Several gated groups hold
+values that differ from A1's in cycles in which nothing reads them (section
+Clock gating of B0 of the specification), so no register-by-register
+comparison with A1 is made. It compares at 100 ps after the edges of the
+zero-delay RTL, so a change between edges is not seen, and it holds the
+scan inputs at 0 as the testbench does, so scan mode and the gates' test
+enable are left to the scan shift check on the final netlist.
+
+Survivors 8 and 9 are A1's mutants 8 and 10 above. Mutant 33 is new:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 22 50
+
+   * - Mutant
+     - Place
+     - Change
+     - Why no run catches it
+   * - 33
+     - ``msg_asm``, enable of ``u_gate_read_word``
+     - ``state_next == READ`` stuck at 1, so the gate is always open
+     - ``read_word`` then clears to zero in every cycle outside ``READ``
+       instead of holding, which is its value in A1 too. It is read only in
+       ``READ`` and is cleared as ``READ`` is entered, so no port shows the
+       extra loads.
+
+A1's mutants 11 and 17 are not drawn on B0, and A1's mutant 17 is set aside
+there by rule as mutant 18. Sign-off's prover could not model the first
+version of the patch, in which four arrays stood as memories under gated
+clocks. It left two survivors untried, and the check failed with 25 of 30.
+Declaring the arrays packed changed no logic and let the prover replace
+both.
+
 Project checks
 --------------
 
@@ -866,6 +928,18 @@ the last column.
      - on A1, the spare cells used and left, at most the 13 that the ECO
        connects
      - the A1 DEF held to none used: "13 spare cells are connected"
+   * - ``checks/lockstep.py``
+     - every run of both testbenches with the A1 RTL beside the B0 RTL: every
+       output equal after each clock edge
+     - B0 with ``reg_rdata`` loaded one ``clk_reg`` edge late: 0 of 23 runs
+       passed, 930 mismatches
+   * - ``checks/gating_report.py``
+     - every flop's clock traced to its port in a final netlist: flops gated
+       and ungated by unit and group, and the power of each part from the
+       power check's table by instance
+     - an unparsed netlist statement, a cell missing from the power table,
+       an unreadable power value and a clock net with no driver
+       (``tests/checks``)
    * - ``make a1_equivalence``
      - the patched RTL proved equal to its synthesis, and A1's final netlist
        proved equal to that synthesis
