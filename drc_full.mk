@@ -1,10 +1,14 @@
-# The kit's whole DRC deck, extra rules included, on the A0 and A1 layouts, outside CI.
+# The kit's whole DRC deck, extra rules included, on the A0, A1 and B0 layouts, outside CI.
 # Each sign-off configuration is copied under $(BUILD)/drc_full without its `extra_rules = false` line and with a patience
-# that covers the extra rules (over an hour on a die of this size), and both runs go side by side, each in its own folder.
+# that covers the extra rules (over an hour on a die of this size), and the runs go side by side, each in its own folder.
+# DRC_FULL_CONFIGS=dlmap_b0 runs one of them alone.
 DRC_FULL = $(BUILD)/drc_full
 DRC_FULL_PATIENCE = 16
-DRC_FULL_CORES = 7
-DRC_FULL_CONFIGS = dlmap dlmap_a1
+DRC_FULL_CORES = 5
+DRC_FULL_CONFIGS = dlmap dlmap_a1 dlmap_b0
+DRC_FULL_NEEDS_dlmap = gds
+DRC_FULL_NEEDS_dlmap_a1 = gds a1_layout a1_source
+DRC_FULL_NEEDS_dlmap_b0 = b0_layout
 
 .PHONY: drc_full
 $(DRC_FULL)/%.toml: signoff/%.toml drc_full.mk
@@ -13,7 +17,7 @@ $(DRC_FULL)/%.toml: signoff/%.toml drc_full.mk
 	! grep -q '^extra_rules' $@
 	grep -q '^patience = $(DRC_FULL_PATIENCE)$$' $@
 
-drc_full: gds a1_layout a1_source $(foreach config,$(DRC_FULL_CONFIGS),$(DRC_FULL)/$(config).toml)
+drc_full: $(foreach config,$(DRC_FULL_CONFIGS),$(DRC_FULL_NEEDS_$(config)) $(DRC_FULL)/$(config).toml)
 	status=0; pids=; \
 	for config in $(DRC_FULL_CONFIGS); do \
 	  $(SIGNOFF) run $(DRC_FULL)/$$config.toml --only drc -j $(DRC_FULL_CORES) --out $(DRC_FULL)/$$config > $(DRC_FULL)/$$config.log 2>&1 & \

@@ -8,7 +8,7 @@ PYTHON_EXE ?= python3
 .PHONY: a1_layout a1_xor
 
 # the A1 layout is made again only when the A0 layout or the ECO's own inputs change
-$(BUILD)/stamps/a1_layout.sum: FORCE
+$(BUILD)/stamps/a1_layout.sum: FORCE | $(BUILD)/final/dlmap.gds
 	@$(call fingerprint,$(BUILD)/final/dlmap.odb $(RESULTS)/6_final.sdc constraints/dlmap.sdc eco/a1.tcl eco/layout.mk \
 	  flow/config.mk flow/hooks/global_route.tcl tools/flow.mk,$(LANES))
 
