@@ -1,6 +1,6 @@
 BUILD ?= build
 DESIGN_FILE ?= design.json
-include tools/flow.mk
+include tools/flow.mk tools/b0.mk
 include test.mk
 include handoff.mk
 include eco/source.mk eco/layout.mk eco/checks.mk
@@ -10,7 +10,7 @@ RESULTS = $(BUILD)/layout/results/ihp-sg13g2/dlmap/base
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 FLOORPLAN_ARGS ?=
 DLMAP_VARIANT ?=
-VARIANT_SETTINGS = $(wildcard flow/$(DLMAP_VARIANT).mk)
+VARIANT_SETTINGS = $(wildcard flow/$(DLMAP_VARIANT).mk tools/$(DLMAP_VARIANT).mk)
 ROUTE_ECO ?=
 
 .PHONY: synth floorplan place cts route gds FORCE
@@ -35,7 +35,7 @@ $(BUILD)/stamps/route.sum: FORCE | $(BUILD)/cts/dlmap.def
 	@$(call fingerprint,$(BUILD)/stamps/cts.sum flow/hooks/global_route.tcl flow/hooks/global_route_repair.tcl)
 
 $(BUILD)/stamps/final.sum: FORCE | $(BUILD)/route/dlmap.def
-	@$(call fingerprint,$(BUILD)/stamps/route.sum $(ROUTE_ECO))
+	@$(call fingerprint,$(BUILD)/stamps/route.sum $(ROUTE_ECO) $(if $(ROUTE_ECO),$(DLMAP_ECO_CLOCK_TREE)))
 
 synth: $(BUILD)/synth/dlmap.v
 $(BUILD)/synth/dlmap.v: $(BUILD)/stamps/synth.sum

@@ -96,6 +96,15 @@ slacks before
 
 # repair
 remove_fillers
+
+# the gated branches end up later than the ungated sinks once routed, so the tree is evened out on the
+# routed wires before the data paths are repaired against it. it routes its own nets, and its extraction
+# leaves nominal capacitance, so the wires are read again at each extreme
+source $::env(DLMAP_ECO_CLOCK_TREE)
+note "clock tree evened out on routed wires, aim $::env(DLMAP_ECO_CLOCK_SKEW) ns"
+extract
+slacks tree
+
 set before [cells]
 global_route -start_incremental
 mode func
