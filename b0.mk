@@ -4,7 +4,7 @@ B0_MAKE = $(MAKE) --no-print-directory BUILD=$(B0) DESIGN_FILE=$(B0)/design.json
 	FLOORPLAN_ARGS="--variant b0" ROUTE_ECO=flow/route_eco.tcl TREE_DEF=$(B0)/final/dlmap.def \
 	SIGNOFF_CONFIG=signoff/dlmap_b0.toml
 
-.PHONY: b0_lockstep b0_functional b0 b0_source b0_layout b0_checks b0_layout_signoff b0_early b0_picture b0_benches b0_gating
+.PHONY: b0_equivalence b0_register_trace b0_lockstep b0_functional b0 b0_source b0_layout b0_checks b0_layout_signoff b0_early b0_picture b0_benches b0_gating
 
 # the B0 sources: a copy of the A1 sources with the gating patch applied
 $(BUILD)/stamps/b0_source.sum: FORCE | $(A1)/design.json
@@ -26,6 +26,15 @@ b0_lockstep: b0_source
 	python3 checks/lockstep.py --a1 $(A1)/design.json --b0 $(B0)/design.json --config signoff/dlmap_b0.toml \
 	  --work $(B0)/lockstep -- $(call simulate,{files},{top},1)
 
+# every register of B0 that A1 also has, compared with A1's after each edge of its own clock, on every testbench run
+b0_register_trace: b0_source
+	$(B0_MAKE) synth
+	python3 checks/register_trace.py --a1 $(A1)/design.json --b0 $(B0)/design.json --config signoff/dlmap_b0.toml \
+	  --netlist $(B0)/synth/dlmap.v --work $(B0)/register_trace \
+	  --exclude 'u_desc_in.skid_word[61:36]=descriptor bits 61 to 36 carry no field and have no reader, so the enable of the skid register leaves them out' \
+	  --exclude 'u_desc_in.g_entry[*].word[61:36]=fifo copies of skid_word bits 61 to 36, which have no reader' \
+	  -- $(call simulate,{files},{top},1)
+
 # the function checks of sign-off on the B0 RTL: design, testbench runs, coverage and mutants
 b0_functional: b0_source
 	$(SIGNOFF) run signoff/dlmap_b0.toml --only design,bench,coverage,mutants --out $(B0)/signoff/functional
@@ -34,8 +43,14 @@ b0_layout: b0_source
 	$(B0_MAKE) gds
 
 b0_checks: b0_layout
-	$(B0_MAKE) floorplan_check spares_check scan_sim clock_tree_check reset_tree_check gate_enable_check xcheck equivalence
-	$(MAKE) --no-print-directory b0_benches b0_lockstep
+	$(B0_MAKE) floorplan_check spares_check scan_sim clock_tree_check reset_tree_check gate_enable_check xcheck
+	$(MAKE) --no-print-directory b0_equivalence b0_benches b0_lockstep b0_register_trace
+
+# the gated RTL against its synthesis, then the final netlist against that synthesis, since the direct proof of
+# the final netlist against the RTL found no relation in its budget
+b0_equivalence: $(B0)/final/dlmap.v
+	$(call prove_netlist,$(B0)/synth/dlmap.v,$(B0)/equivalence_synth,$(B0)/design.json,$(B0)/synth/stages)
+	$(call prove_netlists,$(B0)/synth/dlmap.v,$(B0)/final/dlmap.v,$(B0)/equivalence)
 
 # every run of the locked testbench and of the extra runs on the B0 RTL
 b0_benches: b0_source
@@ -53,8 +68,9 @@ $(B0)/final/dlmap.gds: b0_layout ;
 $(B0)/final/dlmap.v: b0_layout
 	$(B0_MAKE) $@
 
+# wide enough for the macro names to be read in full
 b0_picture: b0_layout
-	$(B0_MAKE) picture
+	DLMAP_IMAGE_WIDTH=1400 $(B0_MAKE) picture
 
 # the power check alone on the final netlist, then the gating report on its table by instance
 b0_gating: $(B0)/final/dlmap.v

@@ -10,7 +10,7 @@ SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 test: model_test check_test functional unit_test xcheck benches
 
 check_test:
-	python3 -m pytest -q tests/checks tests/lockstep
+	python3 -m pytest -q tests/checks tests/lockstep tests/register_trace
 
 model_test:
 	python3 -m pytest -q model/tests

@@ -9,6 +9,8 @@ and below the gates, of the gates, of the SRAMs and of the other logic.
     python3 checks/gating_report.py NETLIST POWER_TSV [--groups N] [--json OUT]
     python3 checks/gating_report.py NETLIST --no-power      (flops only, for a netlist before layout)
 
+--gates FILE writes every clock gate with its flops, by register group, as a table.
+
 It fails on a missing or empty input, a netlist statement or power row it can't parse, a
 flop or gate whose clock it can't trace to a port, and a cell of the netlist that the power
 table does not hold (or the reverse).
@@ -215,6 +217,11 @@ def report(netlist, power_tsv, group_count):
     def watts(names):
         return sum(power[name][1] for name in names)
 
+    by_gate = defaultdict(lambda: defaultdict(int))
+    for name, (_, gate) in flop_info.items():
+        if gate:
+            by_gate[gate][group_of(name)] += 1
+
     gated = [name for name, (_, gate) in flop_info.items() if gate]
     ungated = [name for name, (_, gate) in flop_info.items() if not gate]
     classified = set(flops) | set(gate_cells) | set(macros) | above | below
@@ -254,6 +261,7 @@ def report(netlist, power_tsv, group_count):
                            for group, (count, value, ports) in
                            sorted(groups.items(), key=lambda item: -item[1][1])][:group_count],
         'ungated_group_count': len(groups),
+        'gates': {gate: dict(sorted(found.items())) for gate, found in sorted(by_gate.items())},
     }
 
 
@@ -264,6 +272,7 @@ def main():
     parser.add_argument('--no-power', action='store_true', help='count flops alone, with no power table')
     parser.add_argument('--groups', type=int, default=40, help='ungated register groups listed, by power')
     parser.add_argument('--json', help='write the figures here too')
+    parser.add_argument('--gates', help='write each clock gate with the register groups behind it here')
     args = parser.parse_args()
     if (args.power is None) != args.no_power:
         parser.error('give either a power table or --no-power')
@@ -289,6 +298,10 @@ def main():
     if args.json:
         with open(args.json, 'w') as handle:
             json.dump(result, handle, indent=1)
+    if args.gates:
+        with open(args.gates, 'w') as handle:
+            for gate, found in result['gates'].items():
+                handle.write(f"{gate}\t{sum(found.values())}\t{' '.join(f'{group}:{count}' for group, count in found.items())}\n")
     return 0
 
 

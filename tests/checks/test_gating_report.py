@@ -75,3 +75,11 @@ def test_fails_on_unparsed_power_line(tmp_path):
     result = run(tmp_path, power=POWER.replace('\t4e-6\n', '\tmany\n'))
     assert result.returncode == 1
     assert 'unparsed line' in result.stdout
+
+
+def test_lists_gates(tmp_path):
+    (tmp_path / 'n.v').write_text(NETLIST)
+    result = subprocess.run([sys.executable, str(SCRIPT), str(tmp_path / 'n.v'), '--no-power',
+                             '--gates', str(tmp_path / 'gates.tsv')], capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout
+    assert (tmp_path / 'gates.tsv').read_text() == 'u_unit.u_gate.u_cell\t2\tu_unit.held:2\n'
