@@ -1,23 +1,6 @@
 # setup slack of every clock gate's enable on the routed layout, in func mode at the slow corner, with
 # extracted capacitance scaled to the RC extreme as sign-off takes it. fails on a negative slack.
-set cap_scale [dict get {slow 1.12 fast 0.88} $::env(DLMAP_CORNER)]
-
-foreach lef $::env(DLMAP_LEFS) {
-    read_lef $lef
-}
-foreach lib $::env(DLMAP_LIBS) {
-    read_liberty $lib
-}
-read_def $::env(DLMAP_DEF)
-set ::clock_tree_built 1
-read_sdc $::env(DLMAP_SDC)
-
-# parasitics from the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(DLMAP_RC_RULES)
-adjust_rc -res_factor 1.0 -cc_factor $cap_scale -gndc_factor $cap_scale
-write_spef $::env(DLMAP_SPEF)
-read_spef $::env(DLMAP_SPEF)
+source [file join [file dirname [info script]] routed_layout.tcl]
 
 # enable pins of the latch gates
 set enables {}
