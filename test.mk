@@ -79,9 +79,10 @@ layout_signoff: $(BUILD)/final/dlmap.gds
 a1_layout_signoff: $(BUILD)/a1/final/dlmap.gds $(BUILD)/a1/synth/dlmap.v
 	$(SIGNOFF) run signoff/dlmap_a1.toml --only frozen,placement,macros,grid,routing,antenna,slack,clocks,electrical --out $(BUILD)/signoff/layout_a1
 
-# CI: the sources first, then four makes side by side, each serial within its own build folder: the quick tests with
-# B0's function checks, the A0 checks, A1 on the A0 layout, and B0. about 16 threads on 15 cores at the peak.
-.PHONY: ci_test ci_a0 ci_a0_checks ci_a1 ci_b0
+# CI: the sources first, then makes side by side, each serial within its own build folder or output: the quick
+# tests with B0's function checks, the A0 checks, A1 on the A0 layout, and B0's checks beside its sign-off groups
+# once its layout is built. about 20 threads on 15 cores at the peak.
+.PHONY: ci_test ci_a0 ci_a0_checks ci_a1 ci_b0 ci_b0_checks ci_b0_signoff
 ci:
 	$(MAKE) --no-print-directory b0_source
 	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci_test ci_a0 ci_b0
@@ -101,7 +102,14 @@ ci_a1:
 	$(MAKE) --no-print-directory -j1 a1 a1_layout_signoff
 
 ci_b0:
-	$(MAKE) --no-print-directory -j1 b0 b0_early b0_layout_signoff b0_gating
+	$(MAKE) --no-print-directory -j1 b0_layout $(B0)/final/dlmap.v
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci_b0_checks ci_b0_signoff
+
+ci_b0_checks:
+	$(MAKE) --no-print-directory -j1 b0_checks
+
+ci_b0_signoff:
+	$(MAKE) --no-print-directory -j1 b0_early b0_layout_signoff b0_gating
 
 $(BUILD)/place/dlmap.v: $(BUILD)/place/dlmap.def
 	$(call write_netlist,$(BUILD)/place/dlmap.odb,$@)

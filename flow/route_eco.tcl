@@ -112,6 +112,9 @@ repair_timing -setup -setup_margin $::env(DLMAP_ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(DLMAP_ECO_HOLD_MARGIN)
 mode shift
 repair_timing -hold -hold_margin $::env(DLMAP_ECO_HOLD_MARGIN)
+
+# drivers that the routed wires or the hold buffers left over their capacitance or slew limit
+repair_design -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 set after [cells]
 
