@@ -43,19 +43,19 @@ dlmap_b0,bench_handoff_cycles,8
 dlmap_b0,bench_lanes,8
 dlmap_b0,bench_zone_cycles,420
 dlmap_b0,bench_zone_total_cycles,448
-dlmap_b0,cell_area_um2,1.12695e+06
+dlmap_b0,cell_area_um2,1.14068e+06
 dlmap_b0,core_area_um2,3.13365e+06
 dlmap_b0,die_area_um2,3.21331e+06
 dlmap_b0,die_aspect,1.61641
-dlmap_b0,excepted_endpoints,5098
+dlmap_b0,excepted_endpoints,5392
 dlmap_b0,exceptions,15
-dlmap_b0,hold_slack_ns,0.093373
+dlmap_b0,hold_slack_ns,0.098731
 dlmap_b0,max_delays_ns,47.692
 dlmap_b0,period_ns,7.692
-dlmap_b0,power_mw,18.2789
-dlmap_b0,setup_slack_ns,0.209655
-dlmap_b0,synth_cells,46980
-dlmap_b0,timed_endpoints,36733
-dlmap_b0,wire_length_um,4.55395e+06
+dlmap_b0,power_mw,9.73561
+dlmap_b0,setup_slack_ns,0.099196
+dlmap_b0,synth_cells,46565
+dlmap_b0,timed_endpoints,37089
+dlmap_b0,wire_length_um,4.63612e+06
 dlmap_b0,zone_lane_cycles,3360
 dlmap_b0,zone_total_cycles,448
