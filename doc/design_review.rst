@@ -246,6 +246,88 @@ or run that covers the fault. Runs are those of the top-level testbench
      - minor
      - Range corrected. The choice of the widest core stands.
      - sign-off goals of run b0-signoff
+   * - P1
+     - The gating plan first took enables only from load conditions that
+       the RTL states. About 900 of the 1,821 ungated flops, the 256 read
+       capture registers among them, are written in every cycle, so they
+       would have stayed ungated against "throughout".
+     - serious
+     - Registers whose value repeats take an enable derived from the
+       condition under which the value changes, with a written reason.
+       Synchronizers, the strobe pin capture, ``port_addr`` and the spare
+       flops stay ungated and are listed.
+     - gating report and power goal of run b0-gating-signoff
+   * - P2
+     - The B0 sign-off configuration named A1's design file, so the
+       testbench, mutants and the netlist proof would have run against A1's
+       RTL, and the first derived enable would have failed the proof.
+     - minor
+     - B0 has its own source tree and design file, which the configuration
+       names.
+     - design, rtl and equiv checks of run b0-gating-signoff
+   * - P3
+     - Mutants over all modules were caught at 26 of 30, the most the bar
+       allows, with the testbench locked, and a stuck-at-1 on a derived
+       enable only adds loads that no port shows.
+     - minor
+     - The function checks run on the patched RTL before layout. Such a
+       survivor is reasoned and listed, and neither the design nor the
+       testbench is changed for it.
+     - run b0-gating-function (mutant 33 of the first patch)
+   * - P4
+     - An enable computed a cycle early holds the next-state logic too, and
+       a crossbar gate enable would take the stage and queue paths in one
+       cycle, where B0's trial already missed setup by 0.075 ns.
+     - minor
+     - No enable is computed early. Every enable is timed on the routed
+       layout against its gate's clock.
+     - enable check and slack check of run b0-gating-signoff
+   * - P5
+     - The first patch left 122 flops ungated for reasons that the
+       requirements do not allow (small groups, handshake levels, enable
+       sources, two capture bits), among them ``u_frames.entry`` (16 flops
+       on one stated enable, 5 loads in the workload), the read side's
+       ``pending`` (65 changes) and ``skid_count``.
+     - serious
+     - Every group is gated except the synchronizers, the strobe pin
+       capture, ``port_addr`` (changes in 69,661 of 69,882 cycles) and the
+       spare flops: 141 ungated flops, 105 of them spares.
+     - gating report of run b0-gating-signoff
+   * - P6
+     - Use-based enables on 172 flops (the store's partial words, the
+       order pipeline, ``port_addr``, ``read_data``, the read side's address
+       and tags) and some enables labelled derived (``tag_prime``,
+       ``byte_shift``) let registers differ from A1 in unread cycles, which
+       the rule for registers written in every cycle does not allow.
+     - serious
+     - Every derived enable is exact: the register equals A1's in every
+       cycle after its first load, shown by trace comparisons of all 23
+       runs. ``port_addr`` is left ungated instead.
+     - lockstep check, run b0-gating-function
+   * - P7
+     - The plan's flop counts disagreed with the gating report (encoder
+       rows, reset synchronizers 9 against 10, 1,568 against 1,580 newly
+       gated).
+     - minor
+     - The figures are taken from the gating report of the final netlist,
+       with the count by gate.
+     - gating report of run b0-gating-signoff
+   * - P8
+     - The clock tree paragraph capped the tree at ``sg13g2_buf_8`` for
+       power rather than for the slew limit, kept a trunk that ends in an
+       ``sg13g2_buf_16``, cited a run that was not recorded and gave no
+       insertion or skew of the gated tree.
+     - minor
+     - The tree choice rests on recorded attempts, and B0's insertion and
+       skew at both corners are recorded.
+     - runs b0-gating-tree and b0-gating-signoff, clock-tree check
+   * - P9
+     - Enable timing was given only before layout with ideal clocks, and
+       ``u_gate_header_index`` missed by 0.17 ns there.
+     - minor
+     - The enable check times every gate's enable on the routed layout
+       with propagated clocks and fails on a negative slack.
+     - enable check of run b0-gating-signoff
 
 Figures that the review checked and found consistent: macro areas (1.076 mm2
 from the kit's LEF), the 3,360-tone zone and the bank addressing, coded and
@@ -265,3 +347,12 @@ nets a bank pair against the channel mouths and the gap, a clock trunk of
 about 3.65 mm to the far corner (1.6 to 1.7 ns of insertion), 30 straps of
 each supply with a strap limit of 0.20 W/mm2, 105 spare clusters with the
 farthest site 94 um from one, and the outline's arithmetic.
+
+The B0 gating plan was reviewed the same way before its final layout. Rows
+P1 to P4 are findings of a first review of the plan, P5 to P9 of a second,
+made on the first version of the patch. Figures that the second review
+checked and found consistent: every stated and derived enable of the 23
+patched files against A1, the SRAM models' output holding between reads,
+the ports, the reset terms of every gate and ``scan_en`` on every test
+enable, the workload's 69,882 core and 48,216 IFFT cycles, and the first
+gated layout's power of 9.80 mW.

@@ -141,7 +141,8 @@ Conventions
   capture register gives the word during ``c + 2``. The capture register
   loads the macro output on every edge with no enable, reset or logic ahead
   of it, and holds the word because the macro holds its output until the
-  next read.
+  next read. In revision B0 the capture register is gated by ``read_q``,
+  the read request one cycle later, which a new flop of each wrapper holds.
 * Register groups of eight bits or more that load on an enable go through
   ``clock_gate``. Its ``test_enable`` is tied to ``scan_en``, so every gate
   is open in scan shift.
@@ -1616,4 +1617,5 @@ entries behind the capture registers holds every tone issued and not yet
 taken, and ``tone_data`` comes from a multiplexer of its entries.
 ``tone_ready`` enters the issue decision directly. ``sym_rd_ptr_gray`` moves
 on the edge at which the 1,024th tone of a symbol moves. The read side has
-no clock gates and no ``scan_en`` input.
+no clock gates and no ``scan_en`` input. In revision B0 it has both, and every register but its
+pointer synchronizer is gated (specification, section Clock gating of B0).

@@ -1670,7 +1670,8 @@ the north and south ends (``L`` = 1,387.26 um) the 75.6 um pitch holds the
 
 The core clock and reset still enter at the south-west corner, with the
 insertion limit of 3.0 ns and the skew limit of 0.6 ns. The tree is built
-by the same rules. The trunk is shorter than in A0, because the die is
+for skew alone and evened out after routing (section Clock tree of the
+gated design). The trunk is shorter than in A0, because the die is
 100 um narrower and 91 um lower.
 
 Spare clusters take the same grid of 11 rows by 12 columns over the smaller
@@ -1688,7 +1689,9 @@ wires with the kit's rules, scales their capacitance by 1.12 for the slow
 corner and 0.88 for the fast one, repairs setup in functional mode with
 0.1 ns in hand without moving cells or rebuilding logic, repairs hold in
 both modes with 0.05 ns in hand, legalizes, routes every net of a changed
-cell again and fills. Before it extracts, it sets the via resistances back
+cell again and fills. On the gated B0 it first evens out the clock tree on
+the routed wires, judged by skew alone, and extracts again before the
+repair. Before it extracts, it sets the via resistances back
 to those of the technology LEF, which the layout flow's estimate values
 replace. Before it times shift mode, it lifts the functional mode's disable
 of the scan input checks, which sourcing the shift constraints would leave
@@ -1701,280 +1704,232 @@ B0 gates the clock of every register group that holds its value in most
 cycles, so that its power on the workload at the typical corner is at most
 15.0 mW. In release 1.1, 1,821 of B0's 10,405 flops took their clock with no
 gate and drew 8.85 mW of its 18.28 mW, about 4.9 uW each whether they loaded
-or not, and the 380 clock buffers above the gates drew another 5.54 mW
-(run b0-gating-baseline). A gated flop that holds draws about 0.14 uW.
-Gating about 1,650 flops is therefore worth some 7.5 mW, and it also takes
-most sinks off the tree above the gates.
+or not, and the 380 clock buffers above the gates drew another 5.54 mW (run
+b0-gating-baseline). A gated flop that holds draws about 0.14 uW, and a
+gate's own clock pin about 2 uW, so even a single flop gains from a gate of
+its own.
 
 The gating is a second RTL patch, applied to a copy of the A1 sources after
 the A1 patch. The frozen RTL stays as it is. Every gate is a ``clock_gate``
 (the kit's latch-based ``sg13g2_slgcp_1``), and its test enable is
 ``scan_en``. A gate in front of registers with a reset has ``!rst_n`` in its
-enable, as the A0 gates do. Registers with the same enable share one gate. A
-group of fewer than three flops keeps its clock, because a gate costs about
-as much as three flops. No port of ``dlmap`` changes in any cycle, and no
-port is added.
+enable, as the A0 gates do. Registers with the same enable share one gate.
+No port of ``dlmap`` changes in any cycle, and no port is added.
 
 An enable that the RTL states (``if (load) q <= d``) is taken as it stands,
 and the register then loads from the gated clock with no hold multiplexer. A
 register that is written in every cycle takes an enable derived from the
-condition under which its value can change, and the tables below give the
-reason why it can't change otherwise. Some derived enables are use-based
-instead. Such a register is loaded in every cycle in which a reader uses it,
-and may hold an older value than in A1 in the cycles in which nothing reads
-it. These are marked "use" and differ from A1 inside, never at the ports.
+condition under which its value can change, so that it equals the A1
+register in every cycle after its first load. Trace comparisons of every
+gated group with the A1 RTL over all 23 testbench runs found no cycle in
+which the two differ. Bits 61 to 36 of the descriptor input's
+``skid_word`` are the one exception: they have no reader, synthesis removes
+them in A1 and B0 alike, and the enable leaves them out.
+
+The patch gates 1,700 flops behind 176 new gates and adds 20 flops, all
+gated: a registered read request ``read_q`` in each of the 13 SRAM
+wrappers, ``age_loaded`` in the crossbar, and the encoder's ``u_order.tail``
+(3), ``u_store.shifted``, ``u_store.partial_loaded`` and
+``interleaver_loaded``. B0 then has 10,425 flops (spares included) and 449
+gates, and 98.6% of the flops are gated.
 
 Gated register groups
 ^^^^^^^^^^^^^^^^^^^^^
 
-Load counts are the gate's open cycles in the workload run, out of about
-69,900 core cycles or 48,200 IFFT cycles.
-
 .. list-table::
    :header-rows: 1
+   :widths: 16 34 34 16
 
    * - Unit
      - Register groups
-     - Flops
      - Enable
      - Kind
    * - SRAM wrappers
-     - ``u_bank*.b_rdata``
-     - 128
-     - ``read_q``, the registered ``b_re``
+     - ``b_rdata`` of the banks, ``rdata`` of the coded, message and CTC
+       buffers
+     - ``read_q``, the read request one cycle later
      - derived
    * - SRAM wrappers
-     - ``u_msg_buf*.rdata``, ``u_coded_buf*.rdata``
-     - 128
-     - ``read_q``, the registered ``req && !we``
-     - derived
-   * - encoder
-     - ``state``
-     - 4
-     - ``encoding | frame_ready``
+     - ``read_q``
+     - the read request differs from ``read_q``
      - derived
    * - encoder
      - ``burst``, ``cut``, ``burst_*``, ``bytes_left``, ``slot_count``,
        ``block_q``, ``couples``, ``dlmap_end``, ``index``,
-       ``circulation1``, ``circulation2``, ``ctc_addr``, ``ctc_wdata``
-     - 101
-     - their stated loads
+       ``circulation1``, ``circulation2``, ``ctc_addr``, ``ctc_wdata``,
+       ``msg_sel``, ``cb_sel``
+     - their loads in the RTL
      - stated
    * - encoder
+     - ``u_sequencer``, ``u_randomizer``, ``u_address``,
+       ``u_constituent``, ``u_cc``, the fields and counters of ``u_source``
+       and ``u_writer``, the control of ``u_order``
+     - their loads in the RTL
+     - stated
+   * - encoder
+     - ``state``
+     - ``encoding | frame_ready``
+     - derived
+   * - encoder
      - ``drain``
-     - 3
-     - ``PASS_ISSUE | PASS_DRAIN | OUTPUT & !order_busy``
+     - ``PASS_ISSUE``, ``PASS_DRAIN``, or ``OUTPUT`` with the order idle
      - derived
    * - encoder
-     - ``tag_valid``, ``tag_prime``, ``tag_swap``
-     - 9
-     - ``PASS_ISSUE | tag_valid[0..2]``
-     - derived
-   * - encoder
-     - ``cb_state[0..1]``
-     - 4
+     - ``cb_state``
      - ``finish | cb_take | cb_release | zone_abort``
      - derived
    * - encoder
-     - ``u_sequencer``, ``u_randomizer.state``, ``u_address``,
-       ``u_constituent.state``, ``u_cc.history``, ``u_source``, ``u_writer``
-       and the ``u_order`` control (``turbo`` to ``second_parity``)
-     - 230
-     - their stated loads
-     - stated
+     - ``ctc_req``, ``ctc_we``, ``zone_trunc``, ``u_source`` request flags,
+       ``u_writer.write_req``
+     - a set flag or the term that sets it
+     - derived
+   * - encoder
+     - ``tag_valid``, ``tag_prime``, ``tag_swap``
+     - an address step, a set tag, the start of a source or block, or a
+       stage that differs from the one before it
+     - derived
    * - encoder
      - ``u_store.partial[0..3]``, ``partial_chain``, ``partial_group``,
        ``partial_flip``
-     - 67
-     - ``read_valid``
-     - use
+     - the read window, the cycle after a chain shift, or a new flip
+     - derived
    * - encoder
-     - ``u_order.stage_*``, ``middle_*``, ``read_*`` pipeline fields
-     - 34
-     - ``start | busy``, ``stage_valid``, ``middle_valid``
-     - use
+     - ``u_store`` valid flags, ``bit_value``
+     - the term that each one delays
+     - derived
+   * - encoder
+     - ``u_order`` stage, middle and read fields
+     - ``busy`` and the four cycles after it
+     - derived
    * - message assembler
      - ``port_wdata``, ``port_bmask``
-     - 64
      - the states that write the port, the first ``ACCEPT`` after an
        overflowed ``PACK`` and the first ``DRAIN`` cycle
      - derived
    * - message assembler
-     - ``port_addr``
-     - 9
-     - the states that can raise ``port_req``
-     - use
+     - ``dl_end``, ``ul_end``, ``dl_body``, ``ul_body``, ``read_word``,
+       ``section``, ``bytes_left``, ``u_frames.entry``
+     - their loads in the RTL
+     - stated
    * - message assembler
      - ``u_crc.state``
-     - 32
-     - ``start | step_word | step_byte``, the restart narrowed to
-       ``PAD | CRC_FIRST``
-     - stated
-   * - message assembler
-     - ``read_data``
-     - 32
-     - ``tag_valid[2]``
-     - use
-   * - message assembler
-     - ``tag_valid``, ``tag_bytes[0..3]``, ``byte_shift``
-     - 36
-     - ``READ | DRAIN``
+     - a step, or a start while the sum is not all ones
      - derived
    * - message assembler
-     - ``u_prefix.prefix``, ``rounded``, ``slots``, ``repetition_held``
-     - 45
-     - ``state == HEADER``
+     - ``read_data``, ``work_buffer``, ``u_prefix.repetition_held``,
+       ``u_prefix.prefix``
+     - the new value differs from the held one
      - derived
    * - message assembler
-     - ``dl_end``, ``ul_end``, ``dl_body``, ``ul_body``, ``read_word``
-     - 50
-     - their stated loads
-     - stated
-   * - message assembler
-     - ``header_index``
-     - 4
-     - ``HEADER | header_index != 0``
+     - ``tag_valid``, ``tag_bytes``, ``byte_shift``
+     - ``READ`` or ``DRAIN``, ``READ``, ``HEADER`` or a count left, a valid
+       tag or a shift left
      - derived
    * - message assembler
-     - ``state``, ``port_req``
-     - 5
-     - ``state != ACCEPT | accept``
+     - ``u_prefix.rounded``, ``u_prefix.slots``
+     - ``HEADER``, or ``ACCEPT`` before the first descriptor
      - derived
    * - message assembler
-     - ``u_frames.count``, ``write_index``, ``read_index``
-     - 10
-     - ``push | pop``
+     - ``state``, ``port_req``, ``in_ready``, ``port_we``
+     - ``state != ACCEPT | accept | !in_ready``
+     - derived
+   * - message assembler
+     - ``header_index``, ``taken``, ``msg_full``, ``next_buffer``,
+       ``desc_unknown``, ``msg_overflow``, ``u_frames`` count and indices
+     - the events that move each one
      - derived
    * - descriptor input
-     - ``skid_word``
-     - 39
-     - ``accept``
-     - use
-   * - descriptor input
-     - ``count``, ``write_index``, ``read_index``
-     - 7
-     - ``skid_valid | pop``
+     - ``skid_word``, ``skid_valid``, ``desc_ready``, count and indices
+     - a new word, an accept, a pop
      - derived
    * - registers
-     - ``pilot_seed``
-     - 7
-     - ``write & addr == PILOT_SEED``
+     - ``pilot_seed``, ``ctl_enable``
+     - their writes
+     - stated
+   * - registers
+     - status flags, ``cfg_ack``, ``handoff_clear``
+     - a flag event or a status write, a request or an acknowledge
+     - derived
+   * - register port
+     - ``request_level``, ``reg_ack``, ``request_seen``,
+       ``acknowledge_level``
+     - the handshake events that move each level
+     - stated, derived
+   * - crossbar
+     - ``staged_valid``, ``staged_first``, ``staged_count``,
+       ``tail_column``, ``tail_row``
+     - a lane valid or a staged valid
+     - derived
+   * - crossbar
+     - ``age_seen``, ``handoff_max``, ``age_loaded``
+     - a clear or a staged first tone, one cycle later for
+       ``handoff_max``
+     - derived
+   * - crossbar
+     - ``written``, ``written_step`` of each symbol
+     - a bank write, a step or a release of that symbol
+     - derived
+   * - crossbar
+     - ``write_symbol``, ``sym_wr_ptr_gray``, queue ``head_column`` and
+       ``head_row``
+     - a release, a dequeue
      - stated
    * - crossbar
-     - ``staged_valid``, ``staged_first``, ``staged_count[*]``,
-       ``tail_column[*]``, ``tail_row[*]``
-     - 88
-     - ``|lane_valid | |staged_valid``
+     - queue ``stored_count``, ``bank_we``, ``stall``
+     - a non-zero step, a change, a lane valid or a set stall
      - derived
-   * - crossbar
-     - ``age_seen``
-     - 16
-     - ``handoff_clear | |staged_first``
-     - derived
-   * - crossbar
-     - ``handoff_max``
-     - 5
-     - ``handoff_clear | age_loaded``, the age enable one cycle later
-     - derived
-   * - crossbar
-     - ``written[s]``, ``written_step[s]`` for each of 4 symbols
-     - 56
-     - a bank write or step of that symbol, or its release
-     - derived
-   * - crossbar
-     - ``write_symbol``, ``sym_wr_ptr_gray``
-     - 6
-     - ``release_symbol``
-     - stated
-   * - crossbar queues
-     - ``stored_count``
-     - 40
-     - ``write_count != dequeue``
-     - derived
-   * - crossbar queues
-     - ``head_column``, ``head_row``
-     - 40
-     - ``dequeue``
-     - stated
-   * - read side
-     - ``subcarrier``, ``issue_symbol``
-     - 13
-     - ``issue``
-     - stated
-   * - read side
-     - ``read_addr``, ``tag[0]``, ``tag[1]``, ``tag[2]``
-     - 30
-     - ``issue``, ``tag_valid[0]``, ``tag_valid[1]``
-     - use
-   * - read side
-     - ``bank_re``
-     - 8
-     - ``issue | tag_valid[0]``
+   * - lanes
+     - ``out_valid``
+     - the next value differs
      - derived
    * - read side
-     - ``skid[0..3]``, ``read_count``, ``sym_rd_ptr_gray``
-     - 82
-     - their stated loads
+     - ``subcarrier``, ``issue_symbol``, ``skid[0..3]``, ``read_count``,
+       ``sym_rd_ptr_gray``, ``skid_read``
+     - their loads in the RTL
      - stated
+   * - read side
+     - ``read_addr``, ``tag[0..2]``, ``skid_write``
+     - the valid bit of the stage that feeds each one
+     - derived
+   * - read side
+     - ``bank_re``, ``tag_valid``, ``pending``, ``skid_count``
+     - an issue or a set valid, a change, a non-zero step
+     - derived
    * - coded reader
      - ``advance_count``, ``zone_cycles``, ``zone_total_cycles``,
        ``plan_*``, ``read_*``, ``carry_*``, ``s0_*``, ``s1_*``, ``s2_uses``,
-       ``group_*``
-     - 116
-     - their stated loads
+       ``group_*``, ``read_pointer``
+     - their loads in the RTL
      - stated
    * - coded reader
-     - ``entry_age[0..3]``, ``entry_dirty``
-     - 20
-     - a landing, an age below 15, or a stall that finds an entry clean
+     - ``entry_age``, ``entry_dirty``, the zone flags, ``span_active``,
+       ``read_sent``, ``landing``, ``write_pointer``, ``stall_late``
+     - a landing, an age below 15 or a stall, the zone events, the span,
+       a request or a set flag, a change
      - derived
 
 The derived enables rest on these facts of the RTL:
 
 * A read capture register loads the macro output, which changes only at a
-  clock edge with a read. The kit's single-port model writes ``dr_r`` only
-  under ``MEN && REN`` (the wrapper ties ``REN`` to ``!we``), and the
-  two-port model writes port B's output only under ``B_MEN && B_REN``. The
-  output is therefore the word already captured after every edge without a
-  read, and ``read_q`` (one new ungated flop in each of 12 wrappers) opens
-  the gate in the cycle after a read.
-* A counter or accumulator holds while its step is zero. This covers the
-  crossbar tails (``arrivals`` is zero with no lane valid), ``written`` and
-  ``written_step``, ``stored_count`` (its step is ``write_count -
-  dequeue``), the frame and descriptor FIFO counts and indices, and the
-  coded reader's entry ages, which stop at 15.
-* A register whose next value is zero outside a window, and which is
-  already zero there, holds. This covers the staged flags and counts of the
+  clock edge with a read. The kit's single-port model writes its output
+  only under ``MEN && REN`` (the wrapper ties ``REN`` to ``!we``), and the
+  two-port model changes port B's output only under ``B_MEN && B_REN``.
+* A counter or accumulator holds while its step is zero: the crossbar
+  tails, ``written``, ``stored_count``, ``pending``, ``skid_count``, the
+  FIFO counts and indices, and the coded reader's entry ages, which stop at
+  15.
+* A register whose next value is zero, and which is already zero, holds.
+  This covers the valid flags and pulses, the staged flags and counts of the
   crossbar (``staged_first`` is a subset of ``staged_valid``), ``age_seen``
-  (``age_reached`` needs a staged first tone), the tag valids of the
-  encoder, the message assembler and the read side, ``bank_re``, and
-  ``header_index``, which loads zero outside ``HEADER``.
-* ``handoff_max`` is a function of ``age_seen`` one cycle earlier, or zero
-  after a clear, so it can change only in the cycle after ``age_seen``
-  loaded (``age_loaded``, one new flop) or on a clear.
-* A state register holds in a state whose next state is itself. The
+  (``age_reached`` needs a staged first tone), ``bank_re`` and
+  ``header_index``.
+* A register that copies the stage before it changes only in the cycle
+  after that stage loaded. This covers the tags of the read side, the order
+  and store pipelines of the encoder, ``handoff_max`` and ``bit_value``.
+* A state register holds in a state whose next state is itself: the
   encoder's ``IDLE`` without a ready frame and the message assembler's
-  ``ACCEPT`` without a taken descriptor are such states, and
-  ``port_req`` already holds 0 in ``ACCEPT``.
-* The message assembler's port data reloads ``second_data`` and
-  ``second_mask`` outside the states that write the port, and those change
-  only in ``PACK`` and ``CRC_FIRST``, a cycle before the port takes them.
-  The prefix pipeline's inputs (``dl_body``, the work buffer's repetition
-  and CTC) do not change from ``PAD`` to ``DONE``.
-
-The use-based groups are read only beside a valid bit or a request that is
-registered from the same enable: the store's first stage beside
-``partial_valid``, the order pipeline beside its stage valids, the message
-assembler's ``read_data`` beside ``tag_valid[3]``, ``port_addr`` under
-``port_req``, the descriptor FIFO's write word under ``skid_valid``, and the
-read side's address and tags beside their valid bits. Their values match
-A1's in every cycle that a reader uses them, so a register-by-register
-comparison with A1 does not hold for them, while the ports do.
-
-The message assembler's ``overflow`` is computed as a compare on ``dl_end``
-and ``ul_end`` ahead of the add, which keeps the end registers' enables
-short. It differs from the A1 sum only where the add would wrap, and no
-reachable value does.
+  ``ACCEPT`` without a descriptor.
+* A compare of the new value with the held one is exact by construction.
 
 Groups left ungated
 ^^^^^^^^^^^^^^^^^^^
@@ -1985,83 +1940,79 @@ Groups left ungated
    * - Group
      - Flops
      - Reason
-   * - reset synchronizers (``u_rst_*``, ``u_reg_if.u_reset_answer``)
-     - 9
+   * - reset synchronizers (``u_rst_core``, ``u_rst_zone``,
+       ``u_rst_ifft_zone``, ``u_rst_reg``, ``u_reg_if.u_reset_answer``)
+     - 10
      - synchronizer
    * - Gray pointer and handshake synchronizers (``u_xbar.u_read_sync``,
-       ``u_read_side.u_write_sync``, ``u_reg_if.u_sync_*``)
+       ``u_read_side.u_write_sync``, ``u_reg_if.u_sync_request``,
+       ``u_reg_if.u_sync_acknowledge``)
      - 16
      - synchronizer
-   * - ``u_reg_if`` request and acknowledge levels, ``reg_ack``
-     - 4
-     - register-port handshake, each a single flop
    * - ``frame_strobe_q``
      - 1
      - input pin capture that no valid qualifies
    * - spare flops
      - 105
      - spare cells on ungated core-clock leaves, for a later metal ECO
-   * - ``read_q`` of 12 SRAM wrappers, ``u_xbar.age_loaded``
-     - 13
-     - the enable sources themselves
-   * - ``u_ctc_buf.rdata``
-     - 2
-     - synthesis keeps two bits, less than a gate and a ``read_q``
-   * - single flops and pairs with their own enable or pulses (encoder 17,
-       message assembler 29, descriptor input 2, registers 7, crossbar 9,
-       lanes 8, read side 13, coded reader 18)
-     - 103
-     - fewer than three flops on one enable, or written in every cycle as a
-       one-cycle pulse
-
-No group is left ungated because it loads in nearly every cycle. The
-busiest new gate, the encoder's state gate, opens in 29.6% of the workload's
-core cycles. The read side's ``bank_re`` gate opens in 80% of the IFFT
-cycles and saves little.
+   * - ``u_msg_asm.port_addr``
+     - 9
+     - loads in nearly every cycle: A1 counts it up in every state without
+       a load, and it changes in 69,661 of the workload's 69,882 core cycles
 
 Enable timing
 ^^^^^^^^^^^^^
 
 The gate latches its enable while the clock is low, so the enable must
-arrive before the rising edge at the gate's clock pin. That pin sees the
-edge earlier than the flops behind the gate by the delay of the tree below
-it, about 0.2 to 0.5 ns. Enables are taken from registers or from short
-logic, and none is computed a cycle early. Before layout, with ideal clocks,
-the deepest new enables are the message assembler's ``read_word`` gate
-(``state_next == READ``, about 24 cells, 3.5 ns of slack), the encoder's
-source issue gate (11 cells, 3.2 ns), and the read side's gates behind the
-``tone_ready`` pin, which has an input delay of 5.0 ns (6 to 7 cells,
-4.9 ns). The ``!rst_n`` terms reach every gate through the reset tree. Before
-layout, with one buffer driving 1,024 pins, ``u_gate_header_index`` misses
-by 0.17 ns, which the layout's reset tree removes. A late enable is repaired
-by placement and sizing, and a group whose enable still misses stays ungated
-and is listed with its path.
+arrive before the rising edge at the gate's clock pin, which sees the edge
+earlier than the flops behind the gate by the delay of the tree below it.
+Enables are taken from registers or from short logic, and none is computed
+a cycle early. Before layout the deepest new enables are about 10 to 12
+cells (the encoder's request, flag and tag gates, the message assembler's
+end gates), and the ``!rst_n`` terms reach every gate through the reset
+tree. The project's enable check times every gate's enable on the routed
+layout with the gate's own clock arrival (section Checks of the gating). A
+late enable is repaired by placement and sizing, and a group whose enable
+still misses stays ungated and is listed with its path.
 
 Scan and reset
 ^^^^^^^^^^^^^^
 
 Every new gate takes ``scan_en`` as its test enable, so every flop shifts in
-scan shift. In capture the gates follow their functional enables. A read
-capture register then keeps a shifted value until the next read, where A1
-reloaded it in every cycle. Reset values and reset styles are those of A1.
-Registers without a reset that share a gate with reset registers load at the
-edges at which reset holds the gate open, which no reader sees. At the edge
-on which a synchronized reset is released the gate is still open, so the
-removal check of every gated flop must hold, as for the A0 gates.
+scan shift. In capture the gates follow their functional enables, so a read
+capture register keeps a shifted value until the next read. Reset values
+and styles are those of A1. Registers without a reset that share a gate with
+reset registers load at the edges at which reset holds the gate open, which
+no reader sees. At the edge on which a synchronized reset is released the
+gate is still open, so the removal check of every gated flop must hold, as
+for the A0 gates. The read side's ``tag[2]`` takes the cleared tag only if
+``rst_ifft_n`` stays low for three IFFT edges, which the reset's minimum of
+four periods and the two-stage release give.
 
 Clock tree of the gated design
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-With the gating, the tree above the gates drives 379 clock gates, 254
+With the gating, the tree above the gates drives 449 clock gates, 141
 ungated flops and 13 SRAM clock pins, in place of 273 gates and 1,821
 ungated flops. The trunk from the south-west entry and the insertion and
-skew limits stay as in section Clocks. A gate is placed beside its flops,
-which its fanout draws it to, and is a node of the tree. The tree's buffers
-are chosen for the slew limit of 0.2 ns at the leaves. The upper levels use
-``sg13g2_buf_8`` at most, because the tree now has about a quarter of its
-former sinks above the gates, and the ``sg13g2_buf_16`` cells that the tree
-builder picks by default drew about twice the power of an ``sg13g2_buf_8``
-each (0.82 mW in 18 cells in the first gated layout, run b0-gating-1).
+skew limits stay as in section Clocks, and each gate is placed beside its
+flops, which its fanout draws it to. The gated branches are up to 0.5 ns
+deeper than the ungated sinks on the shallow branches, and the skew check
+counts the 5% derates in full, about 10% of the insertion. A tree that
+spends skew on the data paths, as A0's does, left 0.62 to 0.64 ns of skew,
+and every narrower list of buffer sizes that was tried balanced worse (run
+b0-gating-tree). B0's tree is therefore built for skew alone, from every
+buffer size, with leaves at a slew of at most 0.2 ns and at most 8 sinks,
+and the routed-database ECO evens it out on the routed wires before it
+repairs the data paths (section Timing repair on the routed database). The
+clock-tree check gives the routed tree an insertion of 2.463 ns and a skew
+of 0.532 ns at the slow corner, and 1.005 ns and 0.240 ns at the fast one
+(run b0-gating-signoff).
+
+A tree built for skew alone gives no useful skew to the crossbar queues'
+gate enables, which run from a gated stage register to a gate whose clock
+pin sits high in the tree. On the routed layout these paths missed by up to
+0.47 ns before the ECO, which buffered and sized them to +0.088 ns.
 
 Checks of the gating
 ^^^^^^^^^^^^^^^^^^^^
@@ -2069,6 +2020,9 @@ Checks of the gating
 The gating report on B0's final netlist and the power check's table gives
 the gated share and the power split. The lockstep check plays every run of
 the testbench and of the extra runs with the A1 RTL beside the B0 RTL and
-compares every output port after each edge of every clock. The locked
-testbench, coverage and mutants run on B0's RTL, and sign-off's rtl and
-equivalence checks compare B0's netlists with B0's RTL.
+compares every output port after each edge of every clock, and the register
+comparison does the same for every register that both designs have, each
+after the edges of its own clock. The enable check times the enable of every
+clock gate on the routed layout against the gate's own clock at the slow
+corner. The locked testbench, coverage and mutants run on B0's RTL, and
+sign-off's rtl and equivalence checks compare B0's netlists with B0's RTL.

@@ -798,33 +798,52 @@ locked. ``make b0_benches`` plays every run of both testbenches on it, and
 the same inputs and compares all eight output ports of the two 100 ps after
 each edge of each clock, with four-state compares (``checks/lockstep.py``
 and ``tests/lockstep/lockstep_top.sv``). The A1 copy has every module and
-package renamed, so that both designs stand in one simulation.
+package renamed, so that both designs stand in one simulation. ``make
+b0_register_trace`` does the same for every register that both designs
+have, each compared after the edges of its own clock once A1's value is
+known (``checks/register_trace.py``). The registers are taken from B0's
+synthesized netlist, so registers that synthesis removes are not compared.
 
 .. list-table::
    :header-rows: 1
 
    * - Check on the B0 RTL
-     - Result (run b0-gating-function)
+     - Result (run b0-gating-signoff)
    * - testbench runs, both testbenches and A1's extra runs
      - 23 of 23 pass
-   * - lockstep with A1
+   * - lockstep with A1, ports
      - 23 of 23 runs, 6,081,518 compares, no mismatch
+   * - register comparison with A1
+     - 1,095 registers (10,522 bits) in 23 runs, 1,523,313,757 compares,
+       no register differs
    * - lines and branches
-     - 99.4% and 98.7%
+     - 99.4% and 98.2%
    * - mutants, all and control logic
-     - 27 of 30 and 20 of 20
+     - 28 of 30 and 19 of 20
    * - zone cycles, lanes, handoff cycles, zone total
      - 420, 8, 8 and 448, as for A1
 
-The lockstep comparison shows the ports only. Several gated groups hold
-values that differ from A1's in cycles in which nothing reads them (section
-Clock gating of B0 of the specification), so no register-by-register
-comparison with A1 is made. It compares at 100 ps after the edges of the
-zero-delay RTL, so a change between edges is not seen, and it holds the
-scan inputs at 0 as the testbench does, so scan mode and the gates' test
-enable are left to the scan shift check on the final netlist.
+The register comparison leaves out bits 61 to 36 of the descriptor input's
+``skid_word`` and of its FIFO entries, which carry no field and have no
+reader. It prints them with that reason, and no run drives them to another
+value. The 20 flops that only B0 has (the 13 ``read_q`` flops,
+``age_loaded``, and the encoder's ``u_order.tail``, ``u_store.shifted``,
+``u_store.partial_loaded`` and ``interleaver_loaded``) are listed as not
+compared. Both comparisons run at 100 ps after the edges of the zero-delay
+RTL, so a change between edges is not seen, and they hold the scan inputs
+at 0 as the testbench does, so scan mode and the gates' test enable are
+left to the scan shift check on the final netlist.
 
-Survivors 8 and 9 are A1's mutants 8 and 10 above. Mutant 33 is new:
+The comparisons found two faults in earlier versions of the patch, both
+mended in the RTL: use-based enables on 172 flops that held other values
+than A1's in unread cycles, and the coded reader's ``read_addr`` and
+``carry_word``, which have no reset but shared a gate that reset holds open,
+so they loaded during reset. The check was seen to fail on a copy of B0
+whose read-side ``read_addr`` was gated on ``issue``: 0 of 23 runs passed,
+while the port lockstep passed on the same copy.
+
+Survivors 7 and 8 over all modules are A1's mutants 8 and 10 above. Mutant
+94 in control logic is new in the draw:
 
 .. list-table::
    :header-rows: 1
@@ -834,20 +853,21 @@ Survivors 8 and 9 are A1's mutants 8 and 10 above. Mutant 33 is new:
      - Place
      - Change
      - Why no run catches it
-   * - 33
-     - ``msg_asm``, enable of ``u_gate_read_word``
-     - ``state_next == READ`` stuck at 1, so the gate is always open
-     - ``read_word`` then clears to zero in every cycle outside ``READ``
-       instead of holding, which is its value in A1 too. It is read only in
-       ``READ`` and is cleared as ``READ`` is entered, so no port shows the
-       extra loads.
+   * - 94
+     - ``enc_read_order``, the counters' reset
+     - ``column`` is never reset
+     - ``column`` is cleared at every ``start`` before the order reads it,
+       and it feeds only the emitted chain and index, which are used beside
+       the stage valid that ``busy`` gates.
 
-A1's mutants 11 and 17 are not drawn on B0, and A1's mutant 17 is set aside
-there by rule as mutant 18. Sign-off's prover could not model the first
-version of the patch, in which four arrays stood as memories under gated
-clocks. It left two survivors untried, and the check failed with 25 of 30.
-Declaring the arrays packed changed no logic and let the prover replace
-both.
+The first version of the patch had one survivor of its own, mutant 33,
+``state_next == READ`` stuck at 1 in the enable of the message assembler's
+``read_word`` gate. Its only effect was that ``read_word`` cleared to zero
+in idle cycles in which it held, and ``read_word`` is read only in ``READ``.
+It is not drawn on the final patch. Sign-off's prover could not model that
+first version, in which four arrays stood as memories under gated clocks,
+and the check failed with 25 of 30 until the arrays were declared packed
+(run b0-gating-function).
 
 Project checks
 --------------
@@ -933,6 +953,16 @@ the last column.
        output equal after each clock edge
      - B0 with ``reg_rdata`` loaded one ``clk_reg`` edge late: 0 of 23 runs
        passed, 930 mismatches
+   * - ``checks/register_trace.py``
+     - every register that B0 and A1 both have equal after each edge of its
+       own clock, in every run of both testbenches
+     - B0 with the read side's ``read_addr`` gated on ``issue``: 0 of 23
+       runs passed, ``u_read_side.read_addr`` differs
+   * - ``checks/gate_enables.tcl``
+     - the enable of every clock gate meets setup against the gate's own
+       clock on the routed layout, func mode, slow corner
+     - the B0 layout timed at a core period of 5.5 ns: 182 of 379 enables
+       negative, worst -2.003 ns
    * - ``checks/gating_report.py``
      - every flop's clock traced to its port in a final netlist: flops gated
        and ungated by unit and group, and the power of each part from the

@@ -60,3 +60,24 @@ the idle cycles in which it would hold, and ``read_word`` is read only in
 document). The check passes with it, so it has no pending row. The figures
 bind at a release too, since the notes give 90.0% for all mutants by the
 design's own testbench alone.
+
+Final patch
+-----------
+
+The second version of the patch (exact enables everywhere, the remaining
+small groups gated, the coded reader's address registers on their own gate)
+was run through the same checks before its layout, and again in the whole
+sign-off run b0-gating-signoff, with the same results:
+
+.. code-block:: text
+
+   PASS  mutants      all: 93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent, 1 set aside)
+                      control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent, 1 set aside)
+   lines 99.374 %, branches 98.187 %
+   lockstep: 23 of 23 runs passed, 6081518 checks, 0 mismatches
+   register comparison: 1095 registers, 10522 bits, in 23 runs, 1523313757 samples; 0 registers differ
+
+The survivors are A1's mutants 8 and 10 (here 7 and 8) and mutant 94 in
+control logic, a lost reset of the read order's ``column``, which every
+``start`` clears before it is read (verification document, section
+Revision B0). Mutant 33 of the first version is not drawn.
