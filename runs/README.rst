@@ -8,8 +8,9 @@ is global-route overflow, and DRC is the router's violation count. Area is
 the standard-cell area with macros, from the placed or routed database.
 
 The pictures ``layout.png`` (A0) and ``layout-b0.png`` (B0) are drawn by
-``flow/picture.tcl`` from each revision's final DEF, 640 and 613 pixels
-wide, so that both show the same scale (``DLMAP_IMAGE_WIDTH``).
+``flow/picture.tcl`` from each revision's final DEF, 640 and 1,400 pixels
+wide (``DLMAP_IMAGE_WIDTH``). B0's is drawn from the release 1.2 layout by
+``make b0_picture``, wide enough for the full macro names.
 
 .. list-table::
    :header-rows: 1
@@ -174,3 +175,56 @@ wide, so that both show the same scale (``DLMAP_IMAGE_WIDTH``).
      - 0
      - 2,199,418 (63%), 2,203,170 (70%)
      - ``release-1.1.rst``
+   * - b0-gating-baseline
+     - e25d7b0 (release 1.1)
+     - gating report of B0 and A0 as released, 82.5% of flops gated
+     - +0.210 (B0)
+     - 0.00
+     - +0.093 (B0)
+     -
+     -
+     - 2,203,170 (70.3%), power 18.28 mW
+     - ``b0-gating-baseline.rst``
+   * - b0-gating-function
+     - e9922c7, 1d00538
+     - B0 RTL: testbench, coverage, mutants, lockstep (first patch failed
+       mutants 25 of 30, then 27 of 30; final patch 28 of 30)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``b0-gating-function.rst``
+   * - b0-gating-1, -2, v3 to v8
+     - e9922c7 and local tree options
+     - B0 GDS on the first patch (97.6% gated), clock tree attempts: skew
+       0.511 to 0.644 ns, power 9.49 to 10.23 mW
+     - +0.107 to +0.156 after the ECO
+     - 0.00
+     - +0.087 or more
+     - 2 to 5 edges
+     - 0
+     - not recorded
+     - ``b0-gating-tree.rst``
+   * - b0-gating-3, -4
+     - 1d00538 and local ECO steps
+     - B0 GDS on the final patch: sign-off PASS with 0.593 ns of skew and an
+       inconclusive direct proof, then a 0.405 ns setup miss
+     - +0.268, -0.405
+     - 0.00, not measured
+     - +0.095, +0.064
+     - 4 edges
+     - 0
+     - 2,209,400 (b0-gating-3)
+     - ``b0-gating-closure.rst``
+   * - b0-gating-signoff
+     - 8e58e11
+     - B0 GDS, whole sign-off PASS with the power goal, 98.6% gated
+     - +0.099 (sign-off)
+     - 0.00
+     - +0.099 (func and shift, fast)
+     - 4 edges, all with free tracks
+     - 0
+     - 2,216,901 (71.3%), power 9.74 mW
+     - ``b0-gating-signoff.rst``
