@@ -310,8 +310,8 @@ Revision B0
 -----------
 
 Revision B0 is a new base-layer layout of the A1 function on a smaller die,
-so every layer of its GDS differs from A1's, and the chip needs B0's own
-LEF view, netlist, SPEF, timing views and GDS. Its behaviour at the ports,
+with clock gating throughout, so every layer of its GDS differs from A1's,
+and the chip needs B0's own LEF view, netlist, SPEF, timing views and GDS. Its behaviour at the ports,
 its register map and its ``ID`` value are those of A1, and firmware written
 for A1 runs on B0 unchanged. The table of A1's changes for firmware above
 holds for B0 as well.
@@ -358,10 +358,26 @@ keep their pitch, but they must cover a die 100 um narrower and 91 um
 lower. The static IR drop is judged on B0 with the same feed points, at the
 north and south ends of each strap.
 
-The netlist is a new layout of A1's synthesis, so buffer, hold, clock and
+From release 1.2 B0's RTL gates the clock of every register group that
+holds its value (specification, section Clock gating of B0). Nothing changes
+at the pins: the ports, their timing, the modes and the behaviour at the
+ports in every cycle are those of A1. What changes for the chip is B0's
+power and its views. The block draws 9.74 mW on the workload at the
+typical corner, against 18.3 mW in release 1.1, so the chip's power budget
+and its grid drop for B0 fall with it (0.08% on B0 against 0.16% in release
+1.1). The Liberty view of each corner is
+B0's own and must be taken from release 1.2, because the clock gates add
+internal clock paths and the new enables change the port-to-register
+timing inside the block, though not the port budgets. The 450 clock gates
+are open in scan shift, since their test enable is ``scan_en``, so test
+patterns shift as before. In capture the gates follow their functional
+enables, so an ATPG tool must model the gates from the netlist.
+
+The netlist is a new layout of B0's synthesis, so buffer, hold, clock and
 spare cell names differ from A1's, and so does the order of the scan chains
-inside each of the 16 chains, whose lengths stay 717 or 718, 282 and 81.
+inside each of the 16 chains. B0 has 10,425 flops in its chains, 20 more
+than A1, and the chains are 718 or 719, 290 and 81 long.
 B0 has its own 105 spare clusters for a later metal-only stepping, at the
 same grid as A0's over the smaller core. Port budgets, modes and clocks are
-those of A1, and B0 meets them with its own views (sign-off run
-b0-signoff).
+those of A1, and B0 meets them with its own views (sign-off runs
+b0-signoff for release 1.1 and b0-gating-signoff for release 1.2).

@@ -1726,11 +1726,11 @@ which the two differ. Bits 61 to 36 of the descriptor input's
 ``skid_word`` are the one exception: they have no reader, synthesis removes
 them in A1 and B0 alike, and the enable leaves them out.
 
-The patch gates 1,700 flops behind 176 new gates and adds 20 flops, all
+The patch gates 1,700 flops behind 177 new gates and adds 20 flops, all
 gated: a registered read request ``read_q`` in each of the 13 SRAM
 wrappers, ``age_loaded`` in the crossbar, and the encoder's ``u_order.tail``
 (3), ``u_store.shifted``, ``u_store.partial_loaded`` and
-``interleaver_loaded``. B0 then has 10,425 flops (spares included) and 449
+``interleaver_loaded``. B0 then has 10,425 flops (spares included) and 450
 gates, and 98.6% of the flops are gated.
 
 Gated register groups
@@ -1981,9 +1981,10 @@ Scan and reset
 Every new gate takes ``scan_en`` as its test enable, so every flop shifts in
 scan shift. In capture the gates follow their functional enables, so a read
 capture register keeps a shifted value until the next read. Reset values
-and styles are those of A1. Registers without a reset that share a gate with
-reset registers load at the edges at which reset holds the gate open, which
-no reader sees. At the edge on which a synchronized reset is released the
+and styles are those of A1. A register without a reset must hold through
+reset as in A1, so the coded reader's ``read_addr`` and ``carry_word`` have
+a gate of their own without the reset term. The register comparison shows
+every other such register equal to A1's in the runs with resets. At the edge on which a synchronized reset is released the
 gate is still open, so the removal check of every gated flop must hold, as
 for the A0 gates. The read side's ``tag[2]`` takes the cleared tag only if
 ``rst_ifft_n`` stays low for three IFFT edges, which the reset's minimum of
@@ -1992,7 +1993,7 @@ four periods and the two-stage release give.
 Clock tree of the gated design
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-With the gating, the tree above the gates drives 449 clock gates, 141
+With the gating, the tree above the gates drives 450 clock gates, 141
 ungated flops and 13 SRAM clock pins, in place of 273 gates and 1,821
 ungated flops. The trunk from the south-west entry and the insertion and
 skew limits stay as in section Clocks, and each gate is placed beside its
