@@ -1908,6 +1908,84 @@ Gated register groups
        a request or a set flag, a change
      - derived
 
+The flops and power that the gating recovers, by unit, from the gating
+reports of release 1.1 and of the gated layout (runs b0-gating-baseline and
+b0-gating-signoff), with every flop of the unit counted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Ungated flops, 1.1
+     - Ungated flops, gated
+     - Flop power, 1.1 (mW)
+     - Flop power, gated (mW)
+   * - encoder
+     - 481
+     - 0
+     - 2.864
+     - 0.778
+   * - crossbar
+     - 266
+     - 6
+     - 1.820
+     - 0.492
+   * - message assembler
+     - 316
+     - 9
+     - 1.649
+     - 0.074
+   * - SRAM wrappers
+     - 258
+     - 0
+     - 1.014
+     - 0.074
+   * - coded reader
+     - 154
+     - 0
+     - 0.851
+     - 0.069
+   * - read side
+     - 152
+     - 6
+     - 0.584
+     - 0.320
+   * - lanes
+     - 8
+     - 0
+     - 0.347
+     - 0.306
+   * - descriptor input
+     - 48
+     - 0
+     - 0.222
+     - 0.002
+   * - registers and register port
+     - 24
+     - 6
+     - 0.114
+     - 0.023
+   * - spare flops and ``frame_strobe_q``
+     - 106
+     - 106
+     - 0.586
+     - 0.590
+   * - reset synchronizers
+     - 8
+     - 8
+     - 0.034
+     - 0.035
+   * - all
+     - 1,821
+     - 141
+     - 10.087
+     - 2.762
+
+The tree above the gates falls from 5.54 mW to 3.77 mW with the sinks it
+loses, while the tree below the gates grows from 0.26 mW to 0.47 mW and the
+gates from 0.54 mW to 0.90 mW. The block's power falls from 18.28 mW to
+9.74 mW.
+
 The derived enables rest on these facts of the RTL:
 
 * A read capture register loads the macro output, which changes only at a
