@@ -1,5 +1,5 @@
-Whole DRC deck on the release 1.0 layouts
-=========================================
+Whole DRC deck on the released layouts
+======================================
 
 The release sign-off runs the kit's DRC deck without its extra rules, as a
 release does above 10,000 cells. ``make drc_full`` runs the whole deck on
@@ -66,6 +66,30 @@ names the A1 design file that ``make a1_source`` writes, and its shell had
 no ``wait -n``. The A1 run was started again by hand with the target's own
 command, and the target now builds the A1 sources first and waits for each
 run by its process id.
+
+B0 of release 1.2
+-----------------
+
+``make drc_full DRC_FULL_CONFIGS=dlmap_b0 DRC_FULL_CORES=6`` ran the whole
+deck on B0's gated layout of commit 8e58e11, alone on 6 cores. That layout
+is the one of release 1.2: its final DEF is identical to the release run's
+(commit b8d9a18), and the project's GDS XOR of the two is empty on all 38
+layers. The run passed with no marker in 3,102 s (52 minutes). It ran the
+same 862 rules in the same nine parts as on A0 and A1, and no part found a
+marker, so no rule rests on anything outside the block and nothing had to
+be fixed.
+
+.. code-block:: text
+
+   signoff 1.6d: dlmap_b0 (block, ihp-sg13g2); logs in build/drc_full/dlmap_b0
+   PASS  drc          3 of 3 items passed, 3102 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_2P_512x16_c2_bm_bist (the kit's)
+           note: density was not checked
+   ran 862 KLayout rules: front 41, back 540, wells 9, extra 179 + 1 + 1 + 1 + 2 + 88, markers 0
+
+Two earlier starts of the same run were stopped by hand, on layouts of the
+gating work that were laid out again before the run could end (runs
+b0-gating-closure and b0-gating-signoff), so neither gave a result.
 
 Density
 -------
