@@ -1539,7 +1539,8 @@ cells), so B0 takes none of them and is sized on A0's area as it stands.
 B0 is planned at 69% after placement, and the floorplan check holds the
 placed design to that figure with one point of margin, as it holds A0 to
 its 62%. The standard cells fill 58% of the open core, below the placement
-density of 0.68, which B0 keeps.
+density of 0.68, which B0 keeps. With the gating, B0 places at 68.9% and ends at
+71.3% after its ECO, with 1,140,680 um2 of cells (run b0-gating-signoff).
 
 Macro placement of B0
 ~~~~~~~~~~~~~~~~~~~~~

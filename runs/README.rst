@@ -228,3 +228,13 @@ wide (``DLMAP_IMAGE_WIDTH``). B0's is drawn from the release 1.2 layout by
      - 0
      - 2,216,901 (71.3%), power 9.74 mW
      - ``b0-gating-signoff.rst``
+   * - release-1.2
+     - b8d9a18
+     - clean clone, A0, A1 and B0, release sign-off PASS, B0 gated
+     - +0.408 (A0, A1), +0.099 (B0)
+     - 0.00
+     - +0.054 (A0, A1), +0.099 (B0)
+     - 0 (A0), 4 edges (B0)
+     - 0
+     - 2,199,418 (63%), 2,216,901 (71%)
+     - ``release-1.2.rst``
