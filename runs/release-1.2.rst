@@ -125,7 +125,9 @@ B0 before and after
      - 99.3%, 98.1%; 93.3%, 95.0%
 
 ``make handoff`` on the release clone wrote B0's views to
-``build/handoff/b0`` HANDOFF_RESULT.
+``build/handoff/b0`` in 260 s for all three revisions (exit 0): the GDS, netlist, LEF, the SDC of
+each mode, and the Liberty view and SPEF of the slow, typical and fast
+corners.
 
 CI's script passed on a clean clone of commit 26871fa, whose flow and
 checks are those of b8d9a18, in 929 s on an otherwise idle machine, against
