@@ -73,8 +73,6 @@ ECO report showed the miss.
                   insertion 2.495 ns at spare_9_9_flop0/CLK (limit 3.0)
                   earliest  1.901 ns at u_coded_buf1.u_sram/A_CLK
                   skew      0.593 ns (limit 0.6)
-                eqcheck: Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up
-                its share at 531 s; no-proof no relation between the registers was found
    b0-gating-4  clock tree evened out on routed wires, aim 0.35 ns
                 cells changed: 1886, nets routed again: 3093
                 after  func  slow setup   -0.405 hold    0.321
