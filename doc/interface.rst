@@ -256,8 +256,8 @@ Addresses are word addresses. Reset values are given in hexadecimal.
    * - 0x00
      - ``ID``
      - RO
-     - 0xD1600800 at 8 lanes
-     - 31:16 0xD160, 15:8 ``lanes``, 7:0 0
+     - 0xD1600800 at 8 lanes, 0xD1600801 in ECO 1
+     - 31:16 0xD160, 15:8 ``lanes``, 7:0 0 (0x01 in ECO 1 of B0)
    * - 0x01
      - ``CONTROL``
      - RW
@@ -270,9 +270,10 @@ Addresses are word addresses. Reset values are given in hexadecimal.
      - 0 ``frame_dropped``, 1 ``zone_truncated``, 2 ``desc_unknown`` (each
        sticky, cleared by writing 1), 3 ``sweeping`` (RO), 4 ``encoding``
        (RO), 5 ``assembling`` (RO: a frame, accepted or dropped, awaits its
-       descriptors or is being assembled), 6 reads 0, 7 ``overflow`` (A1
-       only, sticky, cleared by writing 1: an IE was dropped because its
-       message would not fit the buffer)
+       descriptors or is being assembled), 6 ``zone_late`` (ECO 1 of B0
+       only, sticky, cleared by writing 1: a zone's total time exceeded
+       ``ZONE_LIMIT``), 7 ``overflow`` (from A1, sticky, cleared by writing
+       1: an IE was dropped because its message would not fit the buffer)
    * - 0x04
      - ``FRAME_CTX``
      - RW
@@ -349,14 +350,29 @@ Addresses are word addresses. Reset values are given in hexadecimal.
      - RO
      - 0
      - 15:0 zones swept into the banks (wraps)
+   * - 0x16
+     - ``ZONE_LIMIT``
+     - RW
+     - 0
+     - 15:0 limit on a zone's total time in core cycles, 0 for none (ECO 1
+       of B0 only). Bits 31:16 are not stored and read 0.
 
 ``STATUS.overflow`` exists from revision A1. In A0 bit 7 reads 0 and a
 write to it has no effect.
 
+``STATUS.zone_late`` and ``ZONE_LIMIT`` exist in ECO 1 of revision B0
+only. The flag is set in the core cycle in which ``ZONE_TOTAL_CYCLES`` is
+loaded at the end of a zone, when the total being loaded is greater than
+``ZONE_LIMIT`` and ``ZONE_LIMIT`` is not 0. It lets firmware that reads
+``ZONE_TOTAL_CYCLES`` only now and then see that some zone between two reads
+ran long. In A0, A1 and B0 bit 6 reads 0, address 0x16 is unmapped and a
+write to either has no effect.
+
 ``FRAME_CTX``, ``FRAME_NUMBER`` and the header registers are read by the
 block only at an accepted frame strobe, and ``PILOT_SEED`` only at zone start.
 ``rst_ifft_n`` alone leaves every register but ``HANDOFF_MAX`` and
-``STATUS.sweeping`` as it is.
+``STATUS.sweeping`` as it is. ``rst_core_n`` clears ``ZONE_LIMIT`` and
+``STATUS.zone_late``, and ``rst_reg_n`` alone leaves both.
 
 Requests that meet
 ------------------
@@ -368,14 +384,19 @@ stated for the core cycle in which the access is performed.
   takes the values from before the write. For ``FRAME_NUMBER`` the written
   value is kept and the strobe's count is lost.
 * A write of 1 to a ``STATUS`` bit and the event that sets it in the same
-  cycle: the bit stays 1.
+  cycle: the bit stays 1. For ``zone_late`` the event is the load of
+  ``ZONE_TOTAL_CYCLES`` at a zone's end with a total over the limit.
+* A write to ``ZONE_LIMIT`` in the cycle in which ``ZONE_TOTAL_CYCLES`` is
+  loaded: that zone's total is compared with the limit from before the
+  write, and the written limit applies from the next zone.
 * A write to ``HANDOFF_MAX``: the register clears one core cycle after the
   write. A tone that would raise the figure in that cycle is not counted,
   and later tones count as usual.
 * A read and an event that changes the register read, in the same cycle:
   the read returns the value from before the event. This holds for the
-  counters in ``FRAME_COUNTS`` and ``ZONE_COUNT``, for ``STATUS``, and for
-  the zone figures loaded at the end or start of a zone.
+  counters in ``FRAME_COUNTS`` and ``ZONE_COUNT``, for ``STATUS`` (its
+  ``zone_late`` bit included), and for the zone figures loaded at the end or
+  start of a zone.
 * A frame strobe in the cycle in which the encoder frees the message buffer
   that the strobe would take: the buffer is still held and the frame is
   dropped.
