@@ -2106,3 +2106,138 @@ after the edges of its own clock. The enable check times the enable of every
 clock gate on the routed layout against the gate's own clock at the slow
 corner. The locked testbench, coverage and mutants run on B0's RTL, and
 sign-off's rtl and equivalence checks compare B0's netlists with B0's RTL.
+
+ECO 1 of B0
+-----------
+
+B0 is the tapeout candidate and has not been taped out. ECO 1 adds a limit on
+a zone's total time and a sticky flag, because firmware reads
+``ZONE_TOTAL_CYCLES`` of the last zone only and misses a zone that ran long
+from bank backpressure between two reads. The registers are ``ZONE_LIMIT``
+at 0x16 and ``STATUS.zone_late`` in bit 6, and ``ID`` reads 0x01 in bits 7:0
+(Riverside-DLMAP interface, sections Registers and Requests that meet).
+Nothing else changes at the ports in any cycle, so the workload figures stay
+420, 8, 8 and 448 and every B0 limit stands, the power goal of 15.0 mW among
+them.
+
+Because B0's layout is closed, the change is made as an ECO on B0's routed
+database of release 1.2 rather than by running the flow again. New cells go
+into free sites, no start cell is moved or removed except fill, a start
+cell changes master only to one of the same footprint, new and changed nets
+are routed, and everything else is kept.
+
+Function
+~~~~~~~~
+
+The RTL change is a third patch after A1's and B0's, applied to a copy of
+B0's sources. It adds to ``regs``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Flops
+     - Clock gate enable
+     - Next value
+   * - ``zone_limit``
+     - 16
+     - write to 0x16, or core reset
+     - ``cfg_wdata[15:0]``
+   * - ``zone_late``
+     - 1
+     - set or clear, or core reset
+     - set
+
+The set is ``zone_done`` with ``ZONE_LIMIT`` not 0 and the
+``zone_total_cycles`` value being loaded greater than the ``zone_limit``
+register's output in the same cycle. A limit written in the zone-end cycle
+is therefore not yet seen by that zone. The clear is a write to ``STATUS``
+with bit 6 at 1. A set and a clear in one cycle leave the flag at 1, and a
+read takes the register's value from before the edge, as for every other
+``STATUS`` bit. Both registers take the core reset and no other.
+
+The read multiplexer gains ``zone_limit`` at 0x16, ``zone_late`` in bit 6 of
+``STATUS`` and a 1 in bit 0 of ``ID``. In B0 each of these read 0, so in the
+netlist each is an OR into the data input of ``cfg_rdata`` bits 15:0, of a
+term that is only active on a read of 0x00, 0x02 or 0x16.
+
+Netlist patch
+~~~~~~~~~~~~~
+
+The logic added to the routed database is a small netlist of its own,
+written in terms of B0's existing nets and synthesized alone with B0's
+cells. Its inputs are the Q nets of the request and field registers of
+``u_reg_if`` (the synchronized request level and ``request_seen``,
+``cfg_we``, ``cfg_addr`` and ``cfg_wdata[15:0]``), ``u_regs.status_wr``, the
+``zone_done`` and ``zone_total_cycles`` registers of ``u_coded_reader``, a
+leaf of the core reset tree, a ``scan_en`` net, two taps of the ungated
+``clk_core`` tree and the nets on the data inputs of ``cfg_rdata[15:0]``.
+Its outputs replace those data inputs. The patch holds 17 scan flops,
+two clock gates, two clock buffers below the limit's gate (8 flops each,
+since the library's fanout limit is 8), buffers for the reset and
+``scan_en`` loads, the address decode, the 16-bit comparison and 16 OR
+terms. The flops carry the register names that synthesis of the changed
+RTL gives them, so the equivalence proofs pair them by name. The estimate
+is 150 to 200 logic cells and a few dozen fill cells that close the gaps
+the new cells leave in partly covered fill, 250 cells added at most.
+
+Placement
+~~~~~~~~~
+
+Each new cell is placed in the nearest run of fill sites, in a row beside
+``u_regs``, that is wide enough for it, with the row's orientation. Only
+the fill cells under it are removed, and a fill cell that is only partly
+covered is replaced by fill cells on the sites left over. The ECO writes
+the names of every fill cell it removes. A target point for each cell is
+the mean of the pins it connects to, so the patch stays within about
+100 um of the ``u_regs`` registers it reads and writes, where the routed
+B0 layout leaves about a quarter of the sites to fill.
+
+Clock tap
+~~~~~~~~~
+
+Each new clock gate is a sibling of the register gates of ``u_regs``: its
+clock pin is joined to an ungated tree net that already drives the clock
+pin of a ``u_regs`` register gate, never to a net below a gate. A gate fed
+from below another gate would pass an edge only while that gate is open,
+so a write of 0x16 in a cycle in which that gate is closed would be lost,
+and a second gate level would add 0.3 to 0.5 ns of insertion where B0 has
+0.073 ns of skew left.
+
+The tap is chosen by arrival time rather than distance. For each candidate
+net with fewer than 8 loads, the flop arrival is predicted as the arrival
+at the net plus the delay of an existing branch of the same shape (a gate
+with a buffer level below it for ``zone_limit``, a gate driving its flop
+directly for ``zone_late``), and the net whose prediction lies nearest the
+mean arrival of the ``u_regs`` flops at the slow corner is taken. The
+routed result is then held to the limits of section Clocks at both corners
+with the new sinks counted: an insertion of at most 3.0 ns and a skew of at
+most 0.6 ns, the early arrival of each new sink included, and the tapped
+net within its slew limit.
+
+Scan, reset and timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 17 flops are stitched into the ``clk_core`` chain that passes the
+``u_regs`` flop nearest to them: they go in after that flop, in order of
+location, and the flop's old successor follows the last of them. That chain
+grows by 17 flops and every other chain stays as it is. Each flop's reset
+comes from a leaf of the core reset tree, through the patch's own buffers.
+
+Timing repair keeps every start cell in place. It may swap a start cell for
+a master of the same footprint, and it may size the new cells or add
+buffers in free sites, placed as above. The spare cells stay unused, for a
+metal-only fix after tapeout.
+
+Sign-off of ECO 1
+~~~~~~~~~~~~~~~~~
+
+``dlmap_b0_eco1`` includes B0's locked limits and compares the final layout
+with B0's routed database of release 1.2. It keeps placement, pins, pin
+order, outline and the clock tree. The only exceptions are the removed fill
+cells, which the new cells stand on, and the drivers of the tapped clock
+nets, whose loads grow by the new gates, each listed with its reason. Its own
+goals are no start cell moved, every resized cell a same-footprint swap
+that the ECO's report lists, at most 250 cells added, and the count of nets
+routed again. The project's own checks run on ECO 1 as on B0, and its final
+netlist is proved equal to the changed RTL. A0, A1 and B0 stay as released.
