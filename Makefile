@@ -1,6 +1,6 @@
 BUILD ?= build
 DESIGN_FILE ?= design.json
-include tools/flow.mk tools/b0.mk
+include tools/flow.mk tools/b0.mk tools/eco1.mk
 include test.mk
 include handoff.mk
 include eco/source.mk eco/layout.mk eco/checks.mk
