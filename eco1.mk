@@ -37,49 +37,7 @@ ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) DESIGN_FILE=$(ECO1)/desig
 eco1_synth: eco1_source
 	$(ECO1_MAKE) synth
 
-ECO1_RESULTS = $(ECO1)/layout/results/ihp-sg13g2/dlmap/eco1
-ECO1_LOGS = $(ECO1)/layout/logs/ihp-sg13g2/dlmap/eco1
-ECO1_REPORTS = $(ECO1)/layout/reports/ihp-sg13g2/dlmap/eco1
-B0_RESULTS = $(B0)/layout/results/ihp-sg13g2/dlmap/base
-
-.PHONY: eco1_patch eco1_layout
-
-# the netlist patch, synthesized alone and listed cell by cell for the layout ECO
-$(BUILD)/stamps/eco1_patch.sum: FORCE
-	@$(call fingerprint,eco/eco1_patch.sv eco/eco1_patch.sdc eco/eco1_patch.py tools/eco1.mk tools/flow.mk)
-
-eco1_patch: $(ECO1)/patch/patch.tcl
-$(ECO1)/patch/patch.tcl: $(BUILD)/stamps/eco1_patch.sum
-	rm -rf $(ECO1)/patch
-	mkdir -p $(ECO1)/patch
-	$(call synthesize_patch,$(ECO1)/patch/patch.v,eco/eco1_patch.sv,eco/eco1_patch.sdc)
-	python3 eco/eco1_patch.py $(ECO1)/patch/patch.v $@
-
-# the ECO on B0's routed database, then the stock final report and GDS merge as flow variant eco1
-$(BUILD)/stamps/eco1_layout.sum: FORCE | $(B0)/final/dlmap.gds $(ECO1)/patch/patch.tcl
-	@$(call fingerprint,$(B0)/final/dlmap.odb $(B0_RESULTS)/6_final.sdc $(B0)/place/scan_chains.txt $(ECO1)/patch/patch.tcl \
-	  constraints/dlmap.sdc eco/eco1.tcl eco1.mk flow/config.mk flow/b0.mk flow/hooks/global_route.tcl tools/flow.mk tools/eco1.mk)
-
-eco1_layout: b0_layout eco1_patch
-	$(MAKE) --no-print-directory $(ECO1)/final/dlmap.gds
-
-$(ECO1)/final/dlmap.gds: $(BUILD)/stamps/eco1_layout.sum
-	rm -rf $(ECO1)/layout $(ECO1)/final $(ECO1)/place
-	mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS) $(ECO1_REPORTS) $(ECO1)/final $(ECO1)/place
-	$(call run_layout_script,eco/eco1.tcl,$(ECO1_LOGS)/6_0_eco.log,DLMAP_ODB=$(B0)/final/dlmap.odb \
-	  DLMAP_ODB_OUT=$(ECO1_RESULTS)/6_1_fill.odb DLMAP_PATCH=$(ECO1)/patch/patch.tcl \
-	  DLMAP_SLOW_LIBS="$(call corner_libs,slow_1p08V_125C,slow_1p08V_125C)" DLMAP_FAST_LIBS="$(call corner_libs,fast_1p32V_m40C,fast_1p32V_m55C)" \
-	  DLMAP_SDC=constraints/dlmap.sdc DLMAP_SET_RC=$(PLATFORM_DIR)/setRC.tcl DLMAP_GLOBAL_ROUTE_TCL=flow/hooks/global_route.tcl \
-	  DLMAP_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DLMAP_REPORT=$(ECO1_REPORTS)/6_0_eco.rpt \
-	  DLMAP_FILL_OUT=$(ECO1)/final/removed_fill.txt DLMAP_CELLS_OUT=$(ECO1)/final/added_cells.txt \
-	  DLMAP_CHAINS_IN=$(B0)/place/scan_chains.txt DLMAP_CHAINS_OUT=$(ECO1)/place/scan_chains.txt)
-	cat $(ECO1_REPORTS)/6_0_eco.rpt
-	cp $(B0_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
-	$(call layout_eco1,$(ECO1)/layout,$(B0),do-6_report do-gds)
-	cp $(ECO1_RESULTS)/6_final.odb $(ECO1)/final/dlmap.odb
-	$(call write_def,$(ECO1)/final/dlmap.odb,$(ECO1)/final/dlmap.def)
-	$(call write_netlist,$(ECO1)/final/dlmap.odb,$(ECO1)/final/dlmap.v)
-	cp $(ECO1_RESULTS)/6_final.gds $@
+include eco/eco1_layout.mk
 
 .PHONY: eco1 eco1_checks eco1_equivalence eco1_floorplan_check eco1_spares_check eco1_scan_sim eco1_clock_tree_check \
 	eco1_reset_tree_check eco1_gate_enable_check eco1_xcheck eco1_gating eco1_layout_signoff
@@ -95,9 +53,10 @@ eco1_equivalence: $(ECO1)/final/dlmap.gds eco1_synth
 	$(call prove_netlist,$(ECO1)/synth/dlmap.v,$(ECO1)/equivalence_synth,$(ECO1)/design.json,$(ECO1)/synth/stages)
 	$(call prove_netlists,$(ECO1)/synth/dlmap.v,$(ECO1)/final/dlmap.v,$(ECO1)/equivalence)
 
-# B0's floorplan targets, with the chain listing that the ECO wrote
+# B0's floorplan targets and the chain listing that the ECO wrote. the plan is the start database, B0's routed
+# layout at 70.7% utilization, since the floorplan's own 69% is a target for placement
 eco1_floorplan_check: $(ECO1)/final/dlmap.gds
-	python3 checks/floorplan_check.py $(ECO1)/final/dlmap.def --floorplan $(B0)/floorplan/floorplan.json \
+	python3 checks/floorplan_check.py $(ECO1)/final/dlmap.def --floorplan $(B0)/floorplan/floorplan.json --utilization 0.707 \
 	  --chains $(ECO1)/place/scan_chains.txt --config flow/config.mk --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 
 # every spare stays unused
@@ -150,3 +109,9 @@ eco1_gating: $(ECO1)/final/dlmap.gds
 # every sign-off check on the layout
 eco1_layout_signoff: $(ECO1)/final/dlmap.gds eco1_synth
 	$(SIGNOFF) run signoff/dlmap_b0_eco1.toml --only logic,timing,layout,decks --out $(ECO1)/signoff/layout
+
+# every run of the ECO 1 testbenches but its own new runs, with the B0 RTL beside the ECO 1 RTL, every output
+# compared after each clock edge, with the read data of ID and 0x16 excused
+eco1_lockstep: eco1_source
+	python3 checks/lockstep.py --a1 $(B0)/design.json --b0 $(ECO1)/design.json --config signoff/dlmap_b0_eco1.toml \
+	  --excuse-read 00 --excuse-read 16 --skip 'eco1_*' --work $(ECO1)/lockstep -- $(call simulate,{files},{top},1)

@@ -8,6 +8,7 @@ at least one check and no mismatch.
 """
 
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -31,6 +32,7 @@ PARALLEL = 4
 
 TOKEN = re.compile(r'//[^\n]*|/\*.*?\*/|"(?:\\.|[^"\\\n])*"|`?[A-Za-z_][A-Za-z0-9_$]*|\\\S+|::|\S', re.S)
 SUMMARY = re.compile(r"^LOCKSTEP checks (\d+) mismatches (\d+)$", re.M)
+EXCUSED = re.compile(r"^LOCKSTEP excused (\d+)$", re.M)
 
 
 def code_tokens(text):
@@ -179,8 +181,15 @@ def main():
     parser.add_argument("--b0", required=True, help="B0 design file")
     parser.add_argument("--config", required=True, help="sign-off configuration with the extra benches")
     parser.add_argument("--work", required=True, help="folder for the A1 copy, the file lists and logs")
+    parser.add_argument("--excuse-read", action="append", default=[], metavar="HEX",
+                        help="register address whose read data may differ, up to four")
+    parser.add_argument("--skip", action="append", default=[], metavar="PATTERN",
+                        help="runs left out, by the test name of their plusarg (shell pattern)")
     parser.add_argument("command", nargs=argparse.REMAINDER, help="-- simulator command with {files} and {top}")
     args = parser.parse_args()
+    if len(args.excuse_read) > 4:
+        parser.error("at most four addresses can be excused")
+    excuses = [f"+excused_read{index}={int(address, 16):02x}" for index, address in enumerate(args.excuse_read)]
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
     if not command or "{files}" not in " ".join(command) or "{top}" not in " ".join(command):
         parser.error("the simulator command after -- needs {files} and {top}")
@@ -221,9 +230,13 @@ def main():
                                      + [str(path) for path in models + b0_files + bench_files + copies]
                                      + [str(harness)]) + "\n")
         for plusarg in plusargs:
+            test = plusarg.removeprefix("+test=")
+            if any(fnmatch.fnmatchcase(test, pattern) for pattern in args.skip):
+                print(f"left out: {top} {plusarg}")
+                continue
             name = plusarg.replace("+", "").replace("=", "_").replace(" ", "_")
             line = [word.replace("{files}", str(listing)).replace("{top}", HARNESS_TOP) for word in command]
-            runs.append((top, plusarg, line + shlex.split(plusarg), work / f"{top}.{name}.log"))
+            runs.append((top, plusarg, line + shlex.split(plusarg) + excuses, work / f"{top}.{name}.log"))
     if not runs:
         raise SystemExit("FAIL: no runs to play")
 
@@ -231,13 +244,20 @@ def main():
     failures = []
     total_checks = 0
     total_mismatches = 0
+    total_excused = 0
     with ThreadPoolExecutor(max_workers=min(PARALLEL, os.cpu_count() or 1)) as pool:
         results = pool.map(lambda run: play(run[2], run[3]), runs)
         for (top, plusarg, _, _), (output, code, seconds) in zip(runs, results):
             problem, checks, mismatches = judge(output, code)
+            excused = EXCUSED.findall(output)
+            if excuses and not problem and len(excused) != 1:
+                problem = f"{len(excused)} LOCKSTEP excused lines, one expected"
+            excused = int(excused[-1]) if excused else 0
             total_checks += checks
             total_mismatches += mismatches
-            print(f"{'FAIL' if problem else 'pass'} {top} {plusarg}: {checks} checks, {mismatches} mismatches "
+            total_excused += excused
+            note = f", {excused} excused in reads of {' '.join(args.excuse_read)}" if excuses else ""
+            print(f"{'FAIL' if problem else 'pass'} {top} {plusarg}: {checks} checks, {mismatches} mismatches{note} "
                   f"({seconds:.1f} s)", flush=True)
             if problem:
                 failures.append(f"{top} {plusarg}: {problem}")
@@ -245,7 +265,8 @@ def main():
     for failure in failures:
         print(f"FAIL: {failure}")
     print(f"{len(runs) - len(failures)} of {len(runs)} runs passed, {total_checks} checks, "
-          f"{total_mismatches} mismatches, {time.time() - start:.0f} s")
+          f"{total_mismatches} mismatches{f', {total_excused} excused' if excuses else ''}, "
+          f"{time.time() - start:.0f} s")
     print("FAIL" if failures else "PASS")
     return 1 if failures else 0
 

@@ -118,6 +118,20 @@ foreach corner {slow fast} {
     }
 }
 
+# clk_core arrivals of B0 at the slow corner, the window that new sinks must keep to
+proc clock_window {pins} {
+    set latest -inf
+    set earliest inf
+    foreach pin $pins {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        set earliest [expr {min($earliest, [get_property $pin arrival_min_rise])}]
+    }
+    list $earliest $latest
+}
+set clock_pins [lmap pin [all_registers -clock clk_core -clock_pins] {
+    expr {"clk_core" in [get_full_name [get_property $pin clocks]] ? $pin : [continue]} }]
+lassign [clock_window $clock_pins] b0_earliest b0_latest
+
 # every cell of B0 as placed, fill included
 set cells_before {}
 foreach inst [$block getInsts] {
@@ -445,6 +459,296 @@ dict for {port net} $ports {
     }
 }
 
+# free sites: runs of abutting fill cells in each row
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_orient {}
+set runs {}
+set fill_cells {}
+foreach row [$block getRows] {
+    dict set row_orient [lindex [$row getOrigin] 1] [list [$row getOrient] [lindex [$row getOrigin] 0]]
+}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    dict lappend fill_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+dict for {y cells} $fill_cells {
+    set merged {}
+    foreach span [lsort -integer -index 0 $cells] {
+        lassign $span x0 x1
+        if {[llength $merged] && [lindex $merged end 1] == $x0} {
+            lset merged end 1 $x1
+        } else {
+            lappend merged [list $x0 $x1]
+        }
+    }
+    dict set runs $y $merged
+}
+
+# the Metal2 tracks over a new cell's pins must stay free of other nets' wires and vias, or the router would
+# have to move those to reach the pins. each track of Metal2 near the patch gets the rows it is taken in.
+set metal2 [[ord::get_db_tech] findLayer Metal2]
+set track_x [[$block findTrackGrid $metal2] getGridX]
+set track_origin [lindex $track_x 0]
+set track_pitch [expr {[lindex $track_x 1] - [lindex $track_x 0]}]
+set reach [expr {300 * $units}]
+lassign [list [expr {$patch_x - $reach}] [expr {$patch_y - $reach}] [expr {$patch_x + $reach}] [expr {$patch_y + $reach}]] r0 s0 r1 s1
+set taken {}
+set metal1 {}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_base [tcl::mathfunc::min {*}[dict keys $row_orient]]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $net in $touched} continue
+    set box [$wire getBBox]
+    if {[$box xMax] < $r0 || [$box xMin] > $r1 || [$box yMax] < $s0 || [$box yMin] > $s1} continue
+    set itr [odb::dbWireShapeItr]
+    $itr begin $wire
+    while {[$itr next $shape]} {
+        if {[$shape isVia]} {
+            set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+            if {$via eq "NULL"} continue
+            set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+            set layers [list [[$shape getTechLayer] getName]]
+        }
+        if {"Metal1" in $layers} {
+            set row [expr {int(floor(([$shape yMin] - $row_base) / double($row_height)))}]
+            for {} {$row_base + $row * $row_height < [$shape yMax]} {incr row} {
+                dict lappend metal1 $row [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+        if {"Metal2" ni $layers} continue
+        # a via pad on the next track is too close to another pad, so the next track counts too
+        set first [expr {int(ceil(([$shape xMin] - 400 - $track_origin) / double($track_pitch)))}]
+        set last [expr {int(floor(([$shape xMax] + 400 - $track_origin) / double($track_pitch)))}]
+        for {set track $first} {$track <= $last} {incr track} {
+            dict lappend taken $track [list [$shape yMin] [$shape yMax]]
+        }
+    }
+}
+
+# the grid's via stacks down to the rails take Metal2 as well
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box xMax] < $r0 || [$box xMin] > $r1 || [$box yMax] < $s0 || [$box yMin] > $s1} continue
+            if {[$box isVia]} {
+                set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                if {$via eq "NULL"} continue
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+            } else {
+                set layers [list [[$box getTechLayer] getName]]
+            }
+            if {"Metal2" ni $layers} continue
+            set first [expr {int(ceil(([$box xMin] - 400 - $track_origin) / double($track_pitch)))}]
+            set last [expr {int(floor(([$box xMax] + 400 - $track_origin) / double($track_pitch)))}]
+            for {set track $first} {$track <= $last} {incr track} {
+                dict lappend taken $track [list [$box yMin] [$box yMax]]
+            }
+        }
+    }
+}
+note "free sites: [dict size $taken] Metal2 tracks near the patch carry other nets' wires or vias"
+
+# signal pins of each master on Metal1, as boxes in the cell
+proc pin_boxes {master} {
+    if {[dict exists $::pin_cache [$master getName]]} {
+        return [dict get $::pin_cache [$master getName]]
+    }
+    set pins {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set boxes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] eq "Metal1"} {
+                    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        lappend pins $boxes
+    }
+    dict set ::pin_cache [$master getName] $pins
+    return $pins
+}
+set pin_cache {}
+
+# every pin has a Metal2 track over it that no other net takes across the pin
+proc reachable {master x y orient} {
+    set height [$master getHeight]
+    set row [expr {int(round(($y - $::row_base) / double($::row_height)))}]
+    set near [expr {[dict exists $::metal1 $row] ? [dict get $::metal1 $row] : {}}]
+    set gap 200
+    foreach boxes [pin_boxes $master] {
+        set free 0
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$orient eq "MX"} {
+                lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+            }
+            foreach other $near {
+                lassign $other m0 n0 m1 n1
+                if {$m0 < $x + $x1 + $gap && $m1 > $x + $x0 - $gap && $n0 < $y + $y1 + $gap && $n1 > $y + $y0 - $gap} {
+                    return 0
+                }
+            }
+            set first [expr {int(ceil(($x + $x0 - 100 - $::track_origin) / double($::track_pitch)))}]
+            set last [expr {int(floor(($x + $x1 + 100 - $::track_origin) / double($::track_pitch)))}]
+            for {set track $first} {$track <= $last && !$free} {incr track} {
+                set clear 1
+                if {[dict exists $::taken $track]} {
+                    foreach span [dict get $::taken $track] {
+                        lassign $span t0 t1
+                        if {$t0 < $y + $y1 && $t1 > $y + $y0} {
+                            set clear 0
+                            break
+                        }
+                    }
+                }
+                set free $clear
+            }
+            if {$free} break
+        }
+        if {!$free} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# nearest run wide enough for each cell, flops first, then clock cells, then the rest
+proc legalize {inst} {
+    set width [[$inst getMaster] getWidth]
+    lassign [dict get $::target $inst] tx ty
+    set best {}
+    set best_cost inf
+    dict for {y spans} $::runs {
+        set dy [expr {abs($y - $ty)}]
+        if {$dy > 150 * $::units || $dy >= $best_cost} continue
+        set origin [lindex [dict get $::row_orient $y] 1]
+        set orient [lindex [dict get $::row_orient $y] 0]
+        foreach span $spans {
+            lassign $span x0 x1
+            if {$x1 - $x0 < $width} continue
+            set gap [expr {$tx < $x0 ? $x0 - $tx : ($tx > $x1 ? $tx - $x1 : 0)}]
+            if {$gap + $dy >= $best_cost} continue
+            set start [expr {min(max($tx - $width / 2, $x0), $x1 - $width)}]
+            set start [expr {$origin + int(ceil(($start - $origin) / double($::site_width))) * $::site_width}]
+            if {$start + $width > $x1} {
+                set start [expr {$start - $::site_width}]
+            }
+            if {$start < $x0} continue
+            foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 12 -12 16 -16} {
+                set x [expr {$start + $step * $::site_width}]
+                if {$x < $x0 || $x + $width > $x1} continue
+                set cost [expr {abs($x + $width / 2 - $tx) + $dy}]
+                if {$cost >= $best_cost} continue
+                if {![reachable [$inst getMaster] $x $y $orient]} continue
+                set best [list $y $span $x]
+                set best_cost $cost
+                break
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no free sites for [plain [$inst getName]] within 150 um of its target"
+    }
+    lassign $best y span x
+    set spans [dict get $::runs $y]
+    set index [lsearch -exact $spans $span]
+    set pieces {}
+    if {$x > [lindex $span 0]} {
+        lappend pieces [list [lindex $span 0] $x]
+    }
+    if {$x + $width < [lindex $span 1]} {
+        lappend pieces [list [expr {$x + $width}] [lindex $span 1]]
+    }
+    dict set ::runs $y [lreplace $spans $index $index {*}$pieces]
+    $inst setOrient [lindex [dict get $::row_orient $y] 0]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend ::placed [list $y $x [expr {$x + $width}]]
+    return [expr {$best_cost / double($::units)}]
+}
+
+set placed {}
+set order {}
+foreach inst $new_cells {
+    set master [[$inst getMaster] getName]
+    set output NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output [$iterm getNet]
+        }
+    }
+    set clock_loads [lmap iterm [expr {$output eq "NULL" ? {} : [loads $output]}] {
+        expr {[[$iterm getMTerm] getName] eq "CLK" ? $iterm : [continue]} }]
+    if {[string match sg13g2_sdf* $master]} {
+        set rank 0
+    } elseif {[llength $clock_loads] && ![string match *lgcp* $master]} {
+        set rank 1
+    } elseif {[string match *lgcp* $master]} {
+        set rank 2
+    } else {
+        set rank 3
+    }
+    lappend order [list $rank $inst]
+}
+
+# flops on one clock net are drawn together, so that their gate and leaf buffer stay close
+set clock_groups {}
+foreach entry [lsearch -all -inline -index 0 $order 0] {
+    set inst [lindex $entry 1]
+    dict lappend clock_groups [pin_net $inst CLK] $inst
+}
+dict for {net flops} $clock_groups {
+    set gx 0
+    set gy 0
+    foreach inst $flops {
+        lassign [dict get $target $inst] x y
+        set gx [expr {$gx + $x / double([llength $flops])}]
+        set gy [expr {$gy + $y / double([llength $flops])}]
+    }
+    foreach inst $flops {
+        lassign [dict get $target $inst] x y
+        dict set target $inst [list [expr {0.3 * $x + 0.7 * $gx}] [expr {0.3 * $y + 0.7 * $gy}]]
+    }
+}
+
+# flops first, then the clock cells at the middle of their placed loads, then the rest; buffers of the
+# reset and scan enable follow their placed loads too
+set displacement {}
+foreach rank {0 1 2 3} {
+    foreach entry [lsearch -all -inline -index 0 $order $rank] {
+        set inst [lindex $entry 1]
+        set net NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$rank > 0 && $net ne "NULL" && ($rank < 3 || [string match sg13g2_buf_* [[$inst getMaster] getName]])} {
+            set xs 0
+            set ys 0
+            set count 0
+            foreach iterm [loads $net] {
+                if {[[$iterm getInst] getPlacementStatus] in {NONE UNPLACED}} continue
+                lassign [center [$iterm getInst]] x y
+                set xs [expr {$xs + $x}]
+                set ys [expr {$ys + $y}]
+                incr count
+            }
+            if {$count} {
+                dict set target $inst [list [expr {$xs / $count}] [expr {$ys / $count}]]
+            }
+        }
+        dict set displacement $inst [legalize $inst]
+    }
+}
+
 # clock taps: an ungated tree net that already drives the clock pin of a u_regs register gate, chosen by
 # the arrival that it gives the new flops against the mean arrival of the u_regs flops
 proc gate_branch {gate} {
@@ -487,6 +791,7 @@ foreach gate $regs_gates {
         dict lappend branch_delay $levels [expr {$finish - $start}]
     }
     dict set taps [$clock getNet] $start
+    dict lappend tap_gates [$clock getNet] $gate
 }
 note "clock taps: u_regs flops arrive at [format %.3f $flop_mean] ns on average (slow corner)"
 set tap_used {}
@@ -496,18 +801,29 @@ foreach gate_name {zone_limit zone_late} port {clk_limit clk_late} levels {1 0} 
     }
     set delays [dict get $branch_delay $levels]
     set delay [expr {[tcl::mathop::+ {*}$delays] / double([llength $delays])}]
+    # neighbours: nets that feed a u_regs gate within reach of the new gate, so the tap adds little wire
+    lassign [center [$block findInst "u_regs.u_gate_$gate_name.u_cell"]] gx gy
     set best NULL
-    set best_error inf
-    dict for {net start} $taps {
-        set used [expr {[dict exists $tap_used $net] ? [dict get $tap_used $net] : 0}]
-        if {[llength [loads $net]] + $used + 1 > $fanout_limit} continue
-        set error [expr {abs($start + $delay - $flop_mean)}]
-        note [format "  %-10s %-28s arrival %.3f, predicted flops %.3f, loads %d" $gate_name [$net getName] $start \
-            [expr {$start + $delay}] [llength [loads $net]]]
-        if {$error < $best_error} {
-            set best $net
-            set best_error $error
+    foreach reach {150 300 600} {
+        set best_error inf
+        dict for {net start} $taps {
+            set used [expr {[dict exists $tap_used $net] ? [dict get $tap_used $net] : 0}]
+            if {[llength [loads $net]] + $used + 1 > $fanout_limit} continue
+            set near inf
+            foreach gate [dict get $tap_gates $net] {
+                lassign [center $gate] x y
+                set near [expr {min($near, [um [expr {abs($x - $gx) + abs($y - $gy)}]])}]
+            }
+            if {$near > $reach} continue
+            set error [expr {abs($start + $delay - $flop_mean)}]
+            note [format "  %-10s %-28s arrival %.3f, predicted flops %.3f, loads %d, %.0f um away" $gate_name \
+                [$net getName] $start [expr {$start + $delay}] [llength [loads $net]] $near]
+            if {$error < $best_error} {
+                set best $net
+                set best_error $error
+            }
         }
+        if {$best ne "NULL"} break
     }
     if {$best eq "NULL"} {
         error "eco: no tree net with room for the $gate_name gate"
@@ -519,116 +835,6 @@ foreach gate_name {zone_limit zone_late} port {clk_limit clk_late} levels {1 0} 
     lappend touched $best
     dict set tap $gate_name $best
     note [format "  %s gate taps %s, driven by %s" $gate_name [$best getName] [plain [[[driver $best] getInst] getName]]]
-}
-
-# free sites: runs of abutting fill cells in each row
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_orient {}
-set runs {}
-set fill_cells {}
-foreach row [$block getRows] {
-    dict set row_orient [lindex [$row getOrigin] 1] [list [$row getOrient] [lindex [$row getOrigin] 0]]
-}
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    dict lappend fill_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-dict for {y cells} $fill_cells {
-    set merged {}
-    foreach span [lsort -integer -index 0 $cells] {
-        lassign $span x0 x1
-        if {[llength $merged] && [lindex $merged end 1] == $x0} {
-            lset merged end 1 $x1
-        } else {
-            lappend merged [list $x0 $x1]
-        }
-    }
-    dict set runs $y $merged
-}
-
-# nearest run wide enough for each cell, flops first, then clock cells, then the rest
-proc legalize {inst} {
-    set width [[$inst getMaster] getWidth]
-    lassign [dict get $::target $inst] tx ty
-    set best {}
-    set best_cost inf
-    dict for {y spans} $::runs {
-        set dy [expr {abs($y - $ty)}]
-        if {$dy > 150 * $::units || $dy >= $best_cost} continue
-        set origin [lindex [dict get $::row_orient $y] 1]
-        foreach span $spans {
-            lassign $span x0 x1
-            if {$x1 - $x0 < $width} continue
-            set x [expr {min(max($tx - $width / 2, $x0), $x1 - $width)}]
-            set x [expr {$origin + int(ceil(($x - $origin) / double($::site_width))) * $::site_width}]
-            if {$x + $width > $x1} {
-                set x [expr {$x - $::site_width}]
-            }
-            if {$x < $x0} continue
-            set cost [expr {abs($x + $width / 2 - $tx) + $dy}]
-            if {$cost < $best_cost} {
-                set best [list $y $span $x]
-                set best_cost $cost
-            }
-        }
-    }
-    if {$best eq ""} {
-        error "eco: no free sites for [plain [$inst getName]] within 150 um of its target"
-    }
-    lassign $best y span x
-    set spans [dict get $::runs $y]
-    set index [lsearch -exact $spans $span]
-    set pieces {}
-    if {$x > [lindex $span 0]} {
-        lappend pieces [list [lindex $span 0] $x]
-    }
-    if {$x + $width < [lindex $span 1]} {
-        lappend pieces [list [expr {$x + $width}] [lindex $span 1]]
-    }
-    dict set ::runs $y [lreplace $spans $index $index {*}$pieces]
-    $inst setOrient [lindex [dict get $::row_orient $y] 0]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    lappend ::placed [list $y $x [expr {$x + $width}]]
-    return [expr {$best_cost / double($::units)}]
-}
-
-set placed {}
-set order {}
-foreach inst $new_cells {
-    set master [[$inst getMaster] getName]
-    set rank [expr {[string match sg13g2_sdf* $master] ? 0 : ([string match *lgcp* $master] ? 1 : 2)}]
-    lappend order [list $rank $inst]
-}
-set displacement {}
-foreach rank {0 1 2} {
-    foreach entry [lsearch -all -inline -index 0 $order $rank] {
-        set inst [lindex $entry 1]
-        # clock buffers and fanout buffers follow their placed loads
-        set net NULL
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set net [$iterm getNet]
-            }
-        }
-        if {$rank == 2 && $net ne "NULL" && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
-            set xs 0
-            set ys 0
-            set count 0
-            foreach iterm [loads $net] {
-                if {[[$iterm getInst] getPlacementStatus] in {NONE UNPLACED}} continue
-                lassign [center [$iterm getInst]] x y
-                set xs [expr {$xs + $x}]
-                set ys [expr {$ys + $y}]
-                incr count
-            }
-            if {$count} {
-                dict set target $inst [list [expr {$xs / $count}] [expr {$ys / $count}]]
-            }
-        }
-        dict set displacement $inst [legalize $inst]
-    }
 }
 
 # fill under the new cells goes, and a fill cell only partly covered is replaced on the sites left over
@@ -832,7 +1038,22 @@ foreach net $touched {
 }
 
 global_route -end_incremental -congestion_report_file [file rootname $::env(DLMAP_REPORT)]_congestion.rpt
-detailed_route -output_drc [file rootname $::env(DLMAP_REPORT)]_drc.rpt -droute_end_iter 64 -verbose 1
+
+# every other net of B0 is held while the router works, and set free again after
+set routed_now [lsort -unique [concat $touched $new_nets]]
+set held {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch] || $net in $routed_now} continue
+    $net setSpecial
+    lappend held $net
+}
+if {[catch {detailed_route -output_drc [file rootname $::env(DLMAP_REPORT)]_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    write_db [file rootname $::env(DLMAP_ODB_OUT)]-failed.odb
+    error $message
+}
+foreach net $held {
+    $net clearSpecial
+}
 
 # checks of the database
 drt::check_drc -output_file [file rootname $::env(DLMAP_REPORT)]_check.rpt
@@ -890,16 +1111,28 @@ foreach corner {slow fast} {
             [dict get $slack_before $corner $side] [worst_slack $corner $side]]
     }
 }
-note "new clock sinks (ns)            late slow  early slow  late fast  early fast"
-foreach inst [concat $new_flops] {
+note "new clock sinks, slow corner (ns): late, early"
+foreach inst $new_flops {
     set pin [get_pins "[$inst getName]/CLK"]
-    set values {}
-    foreach corner {slow fast} {
-        foreach side {max min} {
-            lappend values [get_property $pin arrival_[dict get {max max min min} $side]_rise]
+    note [format "  %-40s %7.3f %7.3f" [plain [$inst getName]] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+lassign [clock_window [lmap inst $new_flops { get_pins "[$inst getName]/CLK" }]] new_earliest new_latest
+lassign [clock_window $clock_pins] earliest latest
+note [format "clk_core sinks, slow corner: B0 %.3f to %.3f ns, ECO 1 %.3f to %.3f ns, new sinks %.3f to %.3f ns" \
+    $b0_earliest $b0_latest $earliest $latest $new_earliest $new_latest]
+set clock_faults 0
+if {$new_latest > $b0_latest || $new_earliest < $b0_earliest} {
+    note "FAIL: new sinks lie outside B0's arrivals, so they widen the skew"
+    incr clock_faults
+}
+foreach net [dict values $tap] {
+    foreach iterm [loads $net] {
+        set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max_rise]
+        if {$slew > 0.2} {
+            note [format "FAIL: slew %.3f ns at %s on tapped net %s" $slew [plain [[$iterm getInst] getName]] [$net getName]]
+            incr clock_faults
         }
     }
-    note [format "  %-40s %9.3f %11.3f %10.3f %11.3f" [plain [$inst getName]] {*}$values]
 }
 note "worst paths through the patch, func mode (ns): setup slow, hold fast"
 foreach inst $new_flops {
@@ -928,7 +1161,7 @@ foreach inst [concat $new_cells $new_fill] {
 }
 close $channel
 
-if {[llength $moved] || [llength $resized] || $violations || $opens || $antennas || !$routed} {
+if {[llength $moved] || [llength $resized] || $violations || $opens || $antennas || !$routed || $clock_faults} {
     write_db [file rootname $::env(DLMAP_ODB_OUT)]-failed.odb
     error "eco: the ECO 1 layout fails its checks, see above"
 }

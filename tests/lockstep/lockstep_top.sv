@@ -48,6 +48,29 @@ module lockstep_top;
   // output comparison
   longint checks;
   longint mismatches;
+  longint excused;
+
+  // reads of addresses named by +excused_readN=HEX give data that the designs may differ in. The data
+  // stays on reg_rdata from the access's acknowledge to the next one, so the address is taken with the
+  // request and applies from its acknowledge.
+  logic [7:0] excused_reads [$];
+  logic       excused_pending;
+  logic       read_excused;
+
+  initial begin
+    logic [7:0] address;
+    for (int index = 0; index < 4; index++)
+      if ($value$plusargs($sformatf("excused_read%0d=%%h", index), address))
+        excused_reads.push_back(address);
+    excused_pending = 1'b0;
+    read_excused = 1'b0;
+  end
+
+  always @(posedge u_tb.dut.reg_req)
+    excused_pending = !u_tb.dut.reg_we && (u_tb.dut.reg_addr inside {excused_reads});
+
+  always @(posedge u_tb.dut.reg_ack)
+    read_excused = excused_pending;
 
   task automatic compare(string clock);
     string differences;
@@ -64,8 +87,12 @@ module lockstep_top;
       differences = {differences, $sformatf(" tone_last a1 %b b0 %b", a1_tone_last, u_tb.dut.tone_last)};
     if (a1_reg_ack !== u_tb.dut.reg_ack)
       differences = {differences, $sformatf(" reg_ack a1 %b b0 %b", a1_reg_ack, u_tb.dut.reg_ack)};
-    if (a1_reg_rdata !== u_tb.dut.reg_rdata)
-      differences = {differences, $sformatf(" reg_rdata a1 %h b0 %h", a1_reg_rdata, u_tb.dut.reg_rdata)};
+    if (a1_reg_rdata !== u_tb.dut.reg_rdata) begin
+      if (read_excused)
+        excused++;
+      else
+        differences = {differences, $sformatf(" reg_rdata a1 %h b0 %h", a1_reg_rdata, u_tb.dut.reg_rdata)};
+    end
     if (a1_scan_out !== u_tb.dut.scan_out)
       differences = {differences, $sformatf(" scan_out a1 %h b0 %h", a1_scan_out, u_tb.dut.scan_out)};
 
@@ -93,6 +120,10 @@ module lockstep_top;
     compare("clk_reg");
   end
 
-  final $display("LOCKSTEP checks %0d mismatches %0d", checks, mismatches);
+  final begin
+    $display("LOCKSTEP checks %0d mismatches %0d", checks, mismatches);
+    if (excused_reads.size())
+      $display("LOCKSTEP excused %0d", excused);
+  end
 
 endmodule
