@@ -5,6 +5,10 @@ POPPY ?= poppy
 EQCHECK ?= eqcheck
 THREADS = 4
 
+# options of laypnr's own tree builder, read by the clock tree settings of every layout: a skew target of
+# 0.15 ns and a leaf slew of at most 0.2 ns
+export DLMAP_CTS_TOOL_ARGS = -max_skew 0.15 -max_slew 0.2
+
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
