@@ -6,7 +6,7 @@ export PLACE_DENSITY = 0.68
 # clock tree: balanced for skew alone, since the gated branches are up to 0.5 ns deeper than the ungated sinks and
 # a tree that spends skew on timing left 0.62 to 0.64 ns of routed skew. the builder keeps every buffer size, because
 # each narrower list that was tried (runs b0-gating-1 and b0-gating-tree) balanced worse.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -max_slew 0.2 -repair_clock_nets $(DLMAP_CTS_SKEW_ONLY)
+export CTS_ARGS = -sink_clustering_size 8 $(DLMAP_CTS_TOOL_ARGS) -repair_clock_nets $(DLMAP_CTS_SKEW_ONLY)
 
 # timing ECO on the routed database, on extracted wires scaled to each RC extreme
 export DLMAP_ECO_DIR = $(DLMAP_BUILD)/eco

@@ -37,7 +37,7 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)hooks/io_placement.tcl
 
 # clock trees
 # the Liberty fanout limit of 8 holds on clock nets too, so no leaf cluster may be larger.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -max_slew 0.2 -repair_clock_nets
+export CTS_ARGS = -sink_clustering_size 8 $(DLMAP_CTS_TOOL_ARGS) -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)hooks/cts_repair.tcl
 export DLMAP_SDC = $(DLMAP_ROOT)/constraints/dlmap.sdc
@@ -54,7 +54,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)hooks/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)hooks/global_route_repair.tcl
 # routed wires load some pins past the estimates (an SRAM output at 67 of its 64 fF), so repair keeps 10% of each capacitance limit in hand.
 export CAP_MARGIN = 10
-# decap cells break the Metal1 spacing rule beside some cells, so only plain fill is used.
+# plain fill only: decap cells as fill broke no rule of the kit's deck on B0 (run decap-fill), and the static
+# drop needs none.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # settings of a layout variant
