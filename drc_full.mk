@@ -1,14 +1,15 @@
-# The kit's whole DRC deck, extra rules included, on the A0, A1 and B0 layouts, outside CI.
+# The kit's whole DRC deck, extra rules included, on the A0, A1, B0 and ECO 1 layouts, outside CI.
 # Each sign-off configuration is copied under $(BUILD)/drc_full without its `extra_rules = false` line and with a patience
 # that covers the extra rules (over an hour on a die of this size), and the runs go side by side, each in its own folder.
 # DRC_FULL_CONFIGS=dlmap_b0 runs one of them alone.
 DRC_FULL = $(BUILD)/drc_full
 DRC_FULL_PATIENCE = 16
 DRC_FULL_CORES = 5
-DRC_FULL_CONFIGS = dlmap dlmap_a1 dlmap_b0
+DRC_FULL_CONFIGS = dlmap dlmap_a1 dlmap_b0 dlmap_b0_eco1
 DRC_FULL_NEEDS_dlmap = gds
 DRC_FULL_NEEDS_dlmap_a1 = gds a1_layout a1_source
 DRC_FULL_NEEDS_dlmap_b0 = b0_layout
+DRC_FULL_NEEDS_dlmap_b0_eco1 = eco1_layout eco1_source
 
 .PHONY: drc_full
 $(DRC_FULL)/%.toml: signoff/%.toml drc_full.mk

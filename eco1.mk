@@ -106,9 +106,16 @@ eco1_gating: $(ECO1)/final/dlmap.gds
 	$(SIGNOFF) run signoff/dlmap_b0_eco1.toml --only power --out $(ECO1)/signoff/power
 	python3 checks/gating_report.py $(ECO1)/final/dlmap.v $(ECO1)/signoff/power/power/instances.tsv --json $(ECO1)/checks/gating.json
 
-# every sign-off check on the layout
-eco1_layout_signoff: $(ECO1)/final/dlmap.gds eco1_synth
-	$(SIGNOFF) run signoff/dlmap_b0_eco1.toml --only logic,timing,layout,decks --out $(ECO1)/signoff/layout
+# the routed layout against its start, placement, supplies, router checks, slack, clocks and electrical rules
+eco1_layout_signoff: $(ECO1)/final/dlmap.gds
+	$(SIGNOFF) run signoff/dlmap_b0_eco1.toml --only frozen,placement,macros,grid,routing,antenna,slack,clocks,electrical \
+	  --out $(ECO1)/signoff/layout
+
+# what the ECO touched: cells added, fill removed, start cells moved or resized, and nets routed again
+.PHONY: eco1_report
+eco1_report: $(ECO1)/final/dlmap.gds
+	python3 eco/eco1_report.py $(B0)/final/dlmap.def $(ECO1)/final/dlmap.def --removed-fill $(ECO1)/final/removed_fill.txt \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --out $(ECO1)/final/touched
 
 # every run of the ECO 1 testbenches but its own new runs, with the B0 RTL beside the ECO 1 RTL, every output
 # compared after each clock edge, with the read data of ID and 0x16 excused

@@ -2,10 +2,11 @@
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func shift
-REVISIONS = a0 a1 b0
+REVISIONS = a0 a1 b0 eco1
 final_dir_a0 = $(BUILD)/final
 final_dir_a1 = $(BUILD)/a1/final
 final_dir_b0 = $(BUILD)/b0/final
+final_dir_eco1 = $(BUILD)/eco1/final
 
 # capacitance scale of each corner's RC extreme
 cap_scale_slow_1p08V_125C = 1.12

@@ -81,10 +81,11 @@ a1_layout_signoff: $(BUILD)/a1/final/dlmap.gds $(BUILD)/a1/synth/dlmap.v
 
 # CI: the sources first, then makes side by side, each serial within its own build folder or output: the quick
 # tests with B0's function checks, the A0 checks, A1 on the A0 layout, and B0's checks beside its sign-off groups
-# once its layout is built. about 20 threads on 15 cores at the peak.
-.PHONY: ci_test ci_a0 ci_a0_checks ci_a1 ci_b0 ci_b0_checks ci_b0_signoff
+# and ECO 1 on B0's layout once that is built. about 20 threads on 15 cores at the peak.
+.PHONY: ci_test ci_a0 ci_a0_checks ci_a1 ci_b0 ci_b0_checks ci_b0_signoff ci_eco1
 ci:
 	$(MAKE) --no-print-directory b0_source
+	$(MAKE) --no-print-directory eco1_source
 	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci_test ci_a0 ci_b0
 
 ci_test:
@@ -103,13 +104,16 @@ ci_a1:
 
 ci_b0:
 	$(MAKE) --no-print-directory -j1 b0_layout $(B0)/final/dlmap.v
-	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci_b0_checks ci_b0_signoff
+	$(MAKE) --no-print-directory -j1 eco1_layout eco1_synth
+	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci_b0_checks ci_b0_signoff ci_eco1
 
 ci_b0_checks:
 	$(MAKE) --no-print-directory -j1 b0_checks
 
 ci_b0_signoff:
 	$(MAKE) --no-print-directory -j1 b0_early b0_layout_signoff b0_gating
+ci_eco1:
+	$(MAKE) --no-print-directory -j1 eco1_checks eco1_report eco1_layout_signoff eco1_gating eco1_functional
 
 $(BUILD)/place/dlmap.v: $(BUILD)/place/dlmap.def
 	$(call write_netlist,$(BUILD)/place/dlmap.odb,$@)
@@ -125,11 +129,15 @@ scan_sim: $(BUILD)/final/dlmap.v
 # every revision rebuilt to GDS, every own check on each, and the whole sign-off of each; SIGNOFF_FLAGS=--release for a release
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: gds floorplan_check spares_check change_points scan_sim clock_tree_check reset_tree_check equivalence benches a1 b0
+signoff: gds floorplan_check spares_check change_points scan_sim clock_tree_check reset_tree_check equivalence benches a1 b0 \
+	eco1 eco1_report
 	status=0; \
 	$(SIGNOFF) run signoff/dlmap.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dlmap || status=1; \
 	$(SIGNOFF) run signoff/dlmap_a1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dlmap_a1 || status=1; \
 	$(SIGNOFF) run signoff/dlmap_b0.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dlmap_b0 || status=1; \
 	python3 checks/gating_report.py $(B0)/final/dlmap.v $(BUILD)/signoff/dlmap_b0/power/instances.tsv \
 	  --json $(BUILD)/signoff/gating_b0.json || status=1; \
+	$(SIGNOFF) run signoff/dlmap_b0_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dlmap_b0_eco1 || status=1; \
+	python3 checks/gating_report.py $(ECO1)/final/dlmap.v $(BUILD)/signoff/dlmap_b0_eco1/power/instances.tsv \
+	  --json $(BUILD)/signoff/gating_eco1.json || status=1; \
 	exit $$status

@@ -328,6 +328,88 @@ or run that covers the fault. Runs are those of the top-level testbench
      - The enable check times every gate's enable on the routed layout
        with propagated clocks and fails on a negative slack.
      - enable check of run b0-gating-signoff
+   * - E1
+     - A new clock gate tapped from a net below an existing register gate
+       passes an edge only while that gate is open. A write of 447 to 0x16
+       in a cycle in which the tapped gate is closed leaves the limit at 0,
+       so the 448-cycle zone does not set ``zone_late``. The netlist also
+       gains an enable term that the RTL lacks, and a second gate level of
+       0.3 to 0.5 ns breaks the skew limit, where B0 has 0.073 ns left.
+     - serious
+     - Each new gate is a sibling of the register gates, fed from an
+       ungated tree net that feeds neighbouring register gates, chosen by
+       arrival time. The ECO fails if a new sink leaves B0's arrival window
+       or a tapped net's slew passes 0.2 ns.
+     - directed runs on the ECO 1 RTL and the equivalence proof of run
+       eco1-signoff, clock-tree check at both corners of run eco1-layout
+   * - E2
+     - Keeping placement with no exception would report every fill cell
+       under the new cells as removed. A wider master chosen by repair at
+       71.3% utilization overlaps a neighbour or is moved by legalization,
+       and a tap into a tree that is not kept goes unchecked.
+     - serious
+     - The ECO writes the names of the fill it removes. Repair is held to
+       same-footprint swaps and new cells in free sites, and the clock
+       tree is kept.
+     - frozen check and goals of run eco1-signoff
+   * - E3
+     - A comparison of ``ZONE_LIMIT`` with the loaded ``ZONE_TOTAL_CYCLES``
+       register a cycle later would use a limit written in the zone-end
+       cycle.
+     - minor
+     - The total being loaded is compared with the limit register's output
+       in the same cycle.
+     - directed run ``eco1_limit_sweep``
+   * - E4
+     - The specification named no model or testbench change. On the ECO 1
+       RTL four runs of the locked testbench fail on ``ID`` (``regaccess``
+       and three reset runs), ``regaccess`` fails again on its read of
+       0x16, and no run sets ``zone_late``.
+     - serious
+     - A model patch with the new registers and regenerated cases, a
+       testbench patch for the case path and ``ID``, and directed and
+       case-driven runs of the new function.
+     - testbench runs of run eco1-function
+   * - E5
+     - The frozen check reports neither removed fill (it has no signal
+       pin) nor the drivers of tapped nets (they keep their places and
+       inputs), and an exception that matches no change fails it. The 17
+       flops, 2 gates and 2 leaf buffers that the tree gains are reported,
+       and were not excepted.
+     - serious
+     - The exceptions are the tree's new cells, each group with its
+       reason. The removed fill is listed by the ECO and compared with the
+       DEFs by the ECO report, and ``cells_added`` counts logic cells only.
+     - frozen check of run eco1-signoff, ECO report of run eco1-layout
+   * - E6
+     - Every reset leaf near ``u_regs`` already drives 8 loads, the
+       library's limit, so a leaf cannot take the patch's 19 reset loads,
+       and a leaf of the zone reset tree would clear ``ZONE_LIMIT`` on
+       ``rst_ifft_n``.
+     - minor
+     - The reset comes from a leaf of the tree that resets ``u_regs`` with
+       a load free, through one head buffer and three group buffers.
+     - reset-tree check of run eco1-layout, run ``eco1_resets``
+   * - E7
+     - One chain grows by 17 flops, and the floorplan and scan shift checks
+       compare chain lengths with B0's listing.
+     - minor
+     - The ECO walks every chain after stitching and writes its own
+       listing.
+     - floorplan check and scan shift of run eco1-layout
+   * - E8
+     - The tapped nets' slew limit had no number and no check.
+     - minor
+     - 0.2 ns at the slow corner at every load of a tapped net, checked by
+       the ECO.
+     - ECO report of run eco1-layout
+   * - E9
+     - The specification gave 0.073 ns of skew left, from the clock-tree
+       check of the start database (0.527 ns), and another section gave
+       0.532 ns from an earlier layout.
+     - minor
+     - The start database's figure is quoted: 0.527 ns at the slow corner.
+     - clock-tree check of run eco1-layout
 
 Figures that the review checked and found consistent: macro areas (1.076 mm2
 from the kit's LEF), the 3,360-tone zone and the bank addressing, coded and
@@ -356,3 +438,13 @@ patched files against A1, the SRAM models' output holding between reads,
 the ports, the reset terms of every gate and ``scan_en`` on every test
 enable, the workload's 69,882 core and 48,216 IFFT cycles, and the first
 gated layout's power of 9.80 mW.
+
+ECO 1 was reviewed the same way before its layout. Rows E1 to E3 are
+findings of a review of the plan, E4 to E9 of a review of the
+specification. Figures that the second review checked and found
+consistent: a write to 0x16 in the zone-end cycle, a write of 1 to bit 6 and
+a read of ``STATUS`` in the setting cycle, both resets of the other domains,
+the read path with ``cfg_we``, the gate enables for a set, a clear, both and
+neither, the crossing of the ``cfg_*`` fields, a predicted arrival of
+2.26 ns for the limit's flops against the window of 1.86 to 2.53 ns, and
+the patch at 131 cells against the estimate.

@@ -2123,8 +2123,9 @@ them.
 Because B0's layout is closed, the change is made as an ECO on B0's routed
 database of release 1.2 rather than by running the flow again. New cells go
 into free sites, no start cell is moved or removed except fill, a start
-cell changes master only to one of the same footprint, new and changed nets
-are routed, and everything else is kept.
+cell changes master only to one of the same footprint, the new and changed
+nets are routed with every other net held as it is, and everything else is
+kept.
 
 Function
 ~~~~~~~~
@@ -2157,9 +2158,16 @@ read takes the register's value from before the edge, as for every other
 ``STATUS`` bit. Both registers take the core reset and no other.
 
 The read multiplexer gains ``zone_limit`` at 0x16, ``zone_late`` in bit 6 of
-``STATUS`` and a 1 in bit 0 of ``ID``. In B0 each of these read 0, so in the
+``STATUS`` and a 1 in bit 0 of ``ID``. In B0 each of these reads 0, so in the
 netlist each is an OR into the data input of ``cfg_rdata`` bits 15:0, of a
 term that is only active on a read of 0x00, 0x02 or 0x16.
+
+The reference model and the testbench take patches of their own. The
+model gains both registers and the new ``ID``, and its case generator
+writes every earlier run again and two new ones. The case-driven testbench
+reads its cases from ECO 1's tree and expects 0x01 in ``ID`` bits 7:0, and
+the directed testbench gains five cycle-exact runs (Riverside-DLMAP
+verification, section ECO 1).
 
 Netlist patch
 ~~~~~~~~~~~~~
@@ -2169,29 +2177,33 @@ written in terms of B0's existing nets and synthesized alone with B0's
 cells. Its inputs are the Q nets of the request and field registers of
 ``u_reg_if`` (the synchronized request level and ``request_seen``,
 ``cfg_we``, ``cfg_addr`` and ``cfg_wdata[15:0]``), ``u_regs.status_wr``, the
-``zone_done`` and ``zone_total_cycles`` registers of ``u_coded_reader``, a
-leaf of the core reset tree, a ``scan_en`` net, two taps of the ungated
-``clk_core`` tree and the nets on the data inputs of ``cfg_rdata[15:0]``.
-Its outputs replace those data inputs. The patch holds 17 scan flops,
-two clock gates, two clock buffers below the limit's gate (8 flops each,
-since the library's fanout limit is 8), buffers for the reset and
-``scan_en`` loads, the address decode, the 16-bit comparison and 16 OR
-terms. The flops carry the register names that synthesis of the changed
-RTL gives them, so the equivalence proofs pair them by name. The estimate
-is 150 to 200 logic cells and a few dozen fill cells that close the gaps
-the new cells leave in partly covered fill, 250 cells added at most.
+``zone_done`` and ``zone_total_cycles`` registers of ``u_coded_reader``, the
+core reset, ``scan_en``, two taps of the ungated ``clk_core`` tree and the
+nets on the data inputs of ``cfg_rdata[15:0]``. Its outputs replace those
+data inputs. The patch holds 17 scan flops, two clock gates, two clock
+buffers below the limit's gate (8 flops each, since the library's fanout
+limit is 8), the address decode, the 16-bit comparison and the 16 OR terms,
+108 cells in all. The flops carry the register names that synthesis of the
+changed RTL gives them, so the equivalence proofs pair them by name. With
+the buffers of the reset and ``scan_en`` loads the estimate is 150 to 200
+logic cells, 250 at most, and the fill that closes the gaps left in partly
+covered fill cells comes on top.
 
 Placement
 ~~~~~~~~~
 
-Each new cell is placed in the nearest run of fill sites, in a row beside
-``u_regs``, that is wide enough for it, with the row's orientation. Only
-the fill cells under it are removed, and a fill cell that is only partly
-covered is replaced by fill cells on the sites left over. The ECO writes
-the names of every fill cell it removes. A target point for each cell is
-the mean of the pins it connects to, so the patch stays within about
-100 um of the ``u_regs`` registers it reads and writes, where the routed
-B0 layout leaves about a quarter of the sites to fill.
+Each new cell has a target at the mean of the pins it joins, and the flops
+on one clock net are drawn together, so that their gate and leaf buffer stay
+close. The flops are placed first, then the clock buffers and gates at the
+middle of their placed loads, then the rest. Each cell goes to the nearest
+run of fill sites, in the row's orientation, that is wide enough and where
+every signal pin of the cell has a Metal2 track over it that no other net's
+wire or via takes across the pin, counting the next track, and no other
+net's Metal1 lies within 0.2 um of the pin. Without that rule, 19 of the
+patch's pins could only be reached by moving other nets' wires. Only the fill
+cells under a new cell are removed, and a fill cell that is only partly
+covered is replaced by fill cells on the sites left over. The ECO writes the
+names of every fill cell it removes.
 
 Clock tap
 ~~~~~~~~~
@@ -2202,42 +2214,57 @@ pin of a ``u_regs`` register gate, never to a net below a gate. A gate fed
 from below another gate would pass an edge only while that gate is open,
 so a write of 0x16 in a cycle in which that gate is closed would be lost,
 and a second gate level would add 0.3 to 0.5 ns of insertion where B0 has
-0.073 ns of skew left.
+0.073 ns of skew left (0.527 ns at the slow corner on the start database).
 
-The tap is chosen by arrival time rather than distance. For each candidate
-net with fewer than 8 loads, the flop arrival is predicted as the arrival
-at the net plus the delay of an existing branch of the same shape (a gate
-with a buffer level below it for ``zone_limit``, a gate driving its flop
-directly for ``zone_late``), and the net whose prediction lies nearest the
-mean arrival of the ``u_regs`` flops at the slow corner is taken. The
-routed result is then held to the limits of section Clocks at both corners
-with the new sinks counted: an insertion of at most 3.0 ns and a skew of at
-most 0.6 ns, the early arrival of each new sink included, and the tapped
-net within its slew limit.
+The tap is chosen by arrival time among the nets with fewer than 8 loads
+that feed a register gate within 150 um of the placed new gate. For each,
+the flop arrival is predicted as the arrival at the net plus the delay of
+an existing branch of the same shape (a gate with a buffer level below it
+for ``zone_limit``, a gate driving its flop directly for ``zone_late``), and
+the net whose prediction lies nearest the mean arrival of the ``u_regs``
+flops at the slow corner is taken. The ECO fails if a new sink arrives
+outside the window of B0's sinks at the slow corner, or if the slew at a
+load of a tapped net passes 0.2 ns. The routed result is then held to the
+limits of section Clocks at both corners with the new sinks counted: an
+insertion of at most 3.0 ns and a skew of at most 0.6 ns, taken from the
+latest arrival to the earliest one on the early side.
 
-Scan, reset and timing
-~~~~~~~~~~~~~~~~~~~~~~
+Scan, reset and routing
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The 17 flops are stitched into the ``clk_core`` chain that passes the
 ``u_regs`` flop nearest to them: they go in after that flop, in order of
-location, and the flop's old successor follows the last of them. That chain
-grows by 17 flops and every other chain stays as it is. Each flop's reset
-comes from a leaf of the core reset tree, through the patch's own buffers.
+location, and the flop's old successor follows the last of them. The ECO
+then walks every chain and writes its own listing, in which one chain grows
+from 718 to 735 flops and the others keep B0's 718 or 719.
 
-Timing repair keeps every start cell in place. It may swap a start cell for
-a master of the same footprint, and it may size the new cells or add
-buffers in free sites, placed as above. The spare cells stay unused, for a
-metal-only fix after tapeout.
+Every reset leaf of the tree that resets ``u_regs`` drives 8 loads near the
+register block, so the patch's 19 reset loads take one load of the nearest
+leaf with one free, through a head buffer and three group buffers. The
+zone reset tree, which ``rst_ifft_n`` also clears, is never tapped. The
+``scan_en`` loads take a net that already drives scan enables of ``u_regs``,
+through buffers in the same way.
+
+The router works in ECO mode on the new nets and on the B0 nets whose pins
+change. Every other signal net is held as fixed wiring while it routes, and
+set free again after, so none of its wires moves. Timing repair keeps every
+start cell in place: it may swap a start cell for a master of the same
+footprint, and it may size the new cells or add buffers in free sites. The
+spare cells stay unused, for a metal-only fix after tapeout.
 
 Sign-off of ECO 1
 ~~~~~~~~~~~~~~~~~
 
 ``dlmap_b0_eco1`` includes B0's locked limits and compares the final layout
 with B0's routed database of release 1.2. It keeps placement, pins, pin
-order, outline and the clock tree. The only exceptions are the removed fill
-cells, which the new cells stand on, and the drivers of the tapped clock
-nets, whose loads grow by the new gates, each listed with its reason. Its own
-goals are no start cell moved, every resized cell a same-footprint swap
-that the ECO's report lists, at most 250 cells added, and the count of nets
-routed again. The project's own checks run on ECO 1 as on B0, and its final
-netlist is proved equal to the changed RTL. A0, A1 and B0 stay as released.
+order, outline and the clock tree. The frozen check counts neither fill,
+which has no signal pin, nor a tapped net's driver, which keeps its place
+and input, and it fails on an exception that matches no change. Its
+exceptions are therefore the cells that the tree gains (the 17 flops, the
+two gates and the two leaf buffers), each group with its reason, and the
+removed fill is listed by the ECO and compared with both DEFs by the ECO
+report. Its own goals are no start cell moved, removed or resized, at most
+250 cells added, and at most 190 nets routed again, the patch's new nets
+and the B0 nets whose pins change. The project's own checks run on ECO 1 as
+on B0, and its final netlist is proved equal to the changed RTL. A0, A1 and
+B0 stay as released.
