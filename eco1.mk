@@ -4,22 +4,7 @@ ECO1_PATCHES = $(wildcard eco/eco1_rtl.patch eco/eco1_model.patch eco/eco1_bench
 
 .PHONY: eco1_source eco1_benches eco1_lockstep eco1_functional
 
-# the ECO 1 sources: a copy of the B0 sources and of A1's runs, with the ECO's patches applied
-$(BUILD)/stamps/eco1_source.sum: FORCE | $(B0)/design.json
-	@$(call fingerprint,$(BUILD)/stamps/b0_source.sum $(ECO1_PATCHES) eco/a1_design.py eco1.mk)
-
-eco1_source: $(ECO1)/design.json
-$(ECO1)/design.json: $(BUILD)/stamps/eco1_source.sum
-	rm -rf $@ $(ECO1)/src
-	mkdir -p $(ECO1)/src
-	cp -r $(B0)/src/. $(ECO1)/src/
-	cp -r $(A1)/src/tests $(ECO1)/src/
-	for patch in $(ECO1_PATCHES); do \
-	  patch -d $(ECO1)/src -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	if [ -f $(ECO1)/src/model/gen_cases_eco1.py ]; then python3 $(ECO1)/src/model/gen_cases_eco1.py --out $(ECO1)/src/tests/cases; fi
-	python3 eco/a1_design.py $(A1)/src/design.json $(ECO1)/src $(A1_FOLDERS) > $@.new
-	mv $@.new $@
+include eco/eco1_source.mk
 
 # every run of the locked testbench and of the extra runs on the ECO 1 RTL
 eco1_benches: eco1_source
