@@ -107,3 +107,10 @@ eco1_report: $(ECO1)/final/dlmap.gds
 eco1_lockstep: eco1_source
 	python3 checks/lockstep.py --a1 $(B0)/design.json --b0 $(ECO1)/design.json --config signoff/dlmap_b0_eco1.toml \
 	  --excuse-read 00 --excuse-read 16 --skip 'eco1_*' --work $(ECO1)/lockstep -- $(call simulate,{files},{top},1)
+
+# the cells that ECO 1 added, lit among B0's cells beside u_regs; save_image highlights only with the GUI open
+.PHONY: eco1_picture
+eco1_picture: $(ECO1)/final/region.png
+$(ECO1)/final/region.png: $(ECO1)/final/dlmap.gds flow/picture_region.tcl
+	DLMAP_DEF=$(ECO1)/final/dlmap.def DLMAP_LEFS="$(LAYOUT_LEFS)" DLMAP_CELLS=$(ECO1)/final/added_cells.txt DLMAP_IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash flow/picture_region.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }

@@ -3,7 +3,7 @@ foreach lef $::env(DLMAP_LEFS) {
 }
 read_def $::env(DLMAP_DEF)
 
-# the cells named in DLMAP_CELLS, lit over the layout around them
+# the cells named in DLMAP_CELLS, lit among the cells around them, with the wires left out
 set channel [open $::env(DLMAP_CELLS)]
 set names [lmap line [split [read $channel] \n] { expr {$line eq "" ? [continue] : [lindex $line 0]} }]
 close $channel
@@ -26,10 +26,18 @@ foreach name $names {
     select -type Inst -name [$inst getName] -highlight 0
 }
 set margin [expr {20 * $units}]
+
+# an error leaves the window open, so the script leaves on its own
 lassign $box x0 y0 x1 y1
-save_image -width 1400 -area [list [expr {($x0 - $margin) / double($units)}] [expr {($y0 - $margin) / double($units)}] \
+if {[catch {save_image -width 1400 -area [list [expr {($x0 - $margin) / double($units)}] [expr {($y0 - $margin) / double($units)}] \
         [expr {($x1 + $margin) / double($units)}] [expr {($y1 + $margin) / double($units)}]] \
     -display_option {{Instances/Physical/Fill cell} false} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    $::env(DLMAP_IMAGE)
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} \
+    $::env(DLMAP_IMAGE)} message]} {
+    puts "picture: $message"
+    exit 1
+}
+exit
