@@ -9,6 +9,9 @@ THREADS = 4
 # 0.15 ns and a leaf slew of at most 0.2 ns
 export DLMAP_CTS_TOOL_ARGS = -max_skew 0.15 -max_slew 0.2
 
+# laypnr's own wiring check and metal-only antenna cure, for the ECO scripts
+export DLMAP_ROUTER_CHECKS = $(abspath tools/hooks/router_checks.tcl)
+
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
