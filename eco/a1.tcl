@@ -13,6 +13,15 @@ set ::clock_tree_built 1
 read_sdc $::env(DLMAP_SDC)
 source $::env(DLMAP_SET_RC)
 source $::env(DLMAP_GLOBAL_ROUTE_TCL)
+source $::env(DLMAP_ROUTER_CHECKS)
+
+# routed wires extracted, and handed to the timer as SPEF
+proc extracted {} {
+    set spef [file rootname $::env(DLMAP_REPORT)].spef
+    extract_parasitics -ext_model_file $::env(DLMAP_RC_RULES)
+    write_spef $spef
+    read_spef $spef
+}
 
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -75,7 +84,7 @@ proc total_wire {} {
 }
 
 # timing and wire of A0
-extract_parasitics -for_timing -ext_model_file $::env(DLMAP_RC_RULES)
+extracted
 set slack_before {}
 foreach corner {slow fast} {
     foreach side {max min} {
@@ -332,7 +341,7 @@ global_route -end_incremental -congestion_report_file [file rootname $::env(DLMA
 
 # the router's antenna cure may add diodes or repeaters, which a metal-only change cannot take,
 # so it is held to metal bridges
-detailed_route -output_drc [file rootname $::env(DLMAP_REPORT)]_drc.rpt -droute_end_iter 64 -verbose 1 -bridge_antennas
+route_metal_only -output_drc [file rootname $::env(DLMAP_REPORT)]_drc.rpt -droute_end_iter 64 -verbose 1
 
 # checks
 set cells_after {}
@@ -354,12 +363,12 @@ dict for {name cell} $cells_after {
 }
 drt::check_drc -output_file [file rootname $::env(DLMAP_REPORT)]_check.rpt
 set violations [[$block findMarkerCategory DRC] getMarkerCount]
-set opens [check_wiring]
+set opens [wiring_faults]
 set antennas [check_antennas]
 set routed [design_is_routed]
 
 # timing of A1
-extract_parasitics -for_timing -ext_model_file $::env(DLMAP_RC_RULES)
+extracted
 set wire_after [total_wire]
 
 # report

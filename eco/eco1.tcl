@@ -12,6 +12,15 @@ set ::clock_tree_built 1
 read_sdc $::env(DLMAP_SDC)
 source $::env(DLMAP_SET_RC)
 source $::env(DLMAP_GLOBAL_ROUTE_TCL)
+source $::env(DLMAP_ROUTER_CHECKS)
+
+# routed wires extracted, and handed to the timer as SPEF
+proc extracted {} {
+    set spef [file rootname $::env(DLMAP_REPORT)].spef
+    extract_parasitics -ext_model_file $::env(DLMAP_RC_RULES)
+    write_spef $spef
+    read_spef $spef
+}
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -110,7 +119,7 @@ proc pin_net {inst pin} {
 }
 
 # timing of B0
-extract_parasitics -for_timing -ext_model_file $::env(DLMAP_RC_RULES)
+extracted
 set slack_before {}
 foreach corner {slow fast} {
     foreach side {max min} {
@@ -1058,12 +1067,12 @@ foreach net $held {
 # checks of the database
 drt::check_drc -output_file [file rootname $::env(DLMAP_REPORT)]_check.rpt
 set violations [[$block findMarkerCategory DRC] getMarkerCount]
-set opens [check_wiring]
+set opens [wiring_faults]
 set antennas [check_antennas]
 set routed [design_is_routed]
 
 # timing of ECO 1
-extract_parasitics -for_timing -ext_model_file $::env(DLMAP_RC_RULES)
+extracted
 
 # report
 set moved {}

@@ -110,6 +110,8 @@ def main():
         faults.append(f"{len(swaps)} start cells resized to another footprint, such as {swaps[0]}")
     if unlisted:
         faults.append(f"{len(unlisted)} fill cells differ between the DEFs and the ECO's list, such as {unlisted[0]}")
+    if rerouted:
+        faults.append(f"{len(rerouted)} nets of B0 routed again though the ECO left their pins, such as {rerouted[0]}")
     if gone:
         faults.append(f"{len(gone)} nets of B0 are gone, such as {gone[0]}")
     for fault in faults:

@@ -9,7 +9,7 @@ PYTHON_EXE ?= python3
 
 # the A1 layout is made again only when the A0 layout or the ECO's own inputs change
 $(BUILD)/stamps/a1_layout.sum: FORCE | $(BUILD)/final/dlmap.gds
-	@$(call fingerprint,$(BUILD)/final/dlmap.odb $(RESULTS)/6_final.sdc constraints/dlmap.sdc eco/a1.tcl eco/layout.mk \
+	@$(call fingerprint,$(BUILD)/final/dlmap.odb $(RESULTS)/6_final.sdc constraints/dlmap.sdc eco/a1.tcl eco/layout.mk tools/hooks/router_checks.tcl \
 	  flow/config.mk flow/hooks/global_route.tcl tools/flow.mk,$(LANES))
 
 # metal-only ECO on the routed A0 database, then the stock final report and GDS merge as flow variant a1
