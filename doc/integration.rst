@@ -381,3 +381,43 @@ B0 has its own 105 spare clusters for a later metal-only stepping, at the
 same grid as A0's over the smaller core. Port budgets, modes and clocks are
 those of A1, and B0 meets them with its own views (sign-off runs
 b0-signoff for release 1.1 and b0-gating-signoff for release 1.2).
+
+ECO 1 of B0
+-----------
+
+ECO 1 is B0 with a zone time limit, made on B0's routed database. Its die,
+pins, supply straps, macros and every B0 cell keep their places, so the
+chip's floorplan and its routes to the block stay as for B0, and the LEF
+view equals B0's. The GDS, netlist, SPEF and timing views are ECO 1's own
+(``make handoff`` writes them under ``build/handoff/eco1``), since 115
+cells and 181 nets were added or routed again inside the block.
+
+Nothing changes at the pins. The ports, their timing, the modes and the
+behaviour at the ports in every cycle are those of B0, apart from the
+read data of two registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - B0
+     - ECO 1
+   * - ``ID`` (0x00), bits 7:0
+     - 0x00
+     - 0x01, so firmware can tell ECO 1 from B0
+   * - ``ZONE_LIMIT`` (0x16)
+     - unmapped, reads 0
+     - limit on a zone's total time in core cycles, 0 for none; bits
+       31:16 read 0
+   * - ``STATUS`` (0x02), bit 6
+     - reads 0
+     - ``zone_late``: set when a zone's total exceeds a limit that is not
+       0, cleared by writing 1
+
+Firmware that writes no limit sees B0's behaviour, apart from ``ID``. The
+17 new flops are scan flops in chain 4, which grows from 718 to 735 flops,
+so test patterns for that chain must be made again from ECO 1's netlist;
+the other 15 chains keep B0's lengths and order. The new flops hold their
+value through ``rst_ifft_n`` and ``rst_reg_n`` and clear on ``rst_core_n``.
+The power on the workload is 9.75 mW, against B0's 9.74 mW, and the spare
+clusters stay unused for a metal-only fix after tapeout.

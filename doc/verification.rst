@@ -869,6 +869,91 @@ first version, in which four arrays stood as memories under gated clocks,
 and the check failed with 25 of 30 until the arrays were declared packed
 (run b0-gating-function).
 
+ECO 1 of B0
+-----------
+
+ECO 1's RTL is B0's with the third patch, and ``dlmap_b0_eco1`` names ECO
+1's own source tree, so the testbench runs, coverage, mutants and the rtl
+check run on the changed RTL. The model patch adds ``ZONE_LIMIT``,
+``STATUS.zone_late`` and the new ``ID`` to the reference model, and its
+generator ``gen_cases_eco1.py`` writes every earlier run again into ECO 1's
+tree. The model cannot work out a zone's total from the specification for
+every zone, so it holds the workload's published 448 cycles for the zone
+that has it, and elsewhere checks ``zone_late`` only where the limit
+decides it alone (0, below 420, or 0xFFFF), masking bit 6 otherwise. The
+testbench patch takes the case path and the new ``ID``, and adds the
+directed runs. Every case-driven run reads ``ZONE_TOTAL_CYCLES`` after each
+zone, so the 448 itself is checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Testbench
+     - Checks
+   * - ``eco1_limits``
+     - case-driven
+     - limits 0, 447, 448 and 0xFFFF against the workload's 448-cycle zone,
+       the clear by writing 1, the read-back with bits 31:16 at 0, ``ID``
+   * - ``eco1_resets``
+     - case-driven
+     - each reset alone with the limit at 447 and the flag set
+   * - ``eco1_registers``
+     - directed
+     - ``ID``, 0x16 and its upper bits, 0x17, a write of 1 to a clear bit 6
+   * - ``eco1_zone_limit``
+     - directed
+     - a measured total against limits one below, equal and one above, 1,
+       0xFFFF and 0
+   * - ``eco1_flag_sweep``
+     - directed
+     - a write of 1 to bit 6 and a read of ``STATUS`` at every core cycle
+       around the setting cycle, at five register clock phases, with a hit
+       of the setting cycle required for both
+   * - ``eco1_limit_sweep``
+     - directed
+     - a ``ZONE_LIMIT`` write swept across the zone-end cycle for three
+       pairs of old and new limits, with a hit of that cycle required for
+       each pair
+   * - ``eco1_resets``
+     - directed
+     - each reset alone in mid-traffic, and an access in the first cycle
+       after each release
+
+``make eco1_lockstep`` plays every run but the new ones with the B0 RTL
+beside the ECO 1 RTL and compares all eight outputs after each clock edge,
+excusing only the read data of ``ID`` and 0x16 from each such read's
+acknowledge to the next access. ``make eco1_checks`` runs, on the ECO's
+final layout, the floorplan check against the start database's utilization,
+the spares check, the scan shift with the ECO's own chain listing, the
+clock and reset tree checks at both corners, the enable check, the
+four-state runs and the two-step equivalence proof. ``eco/eco1_report.py``
+compares the final DEF with B0's and fails on a start cell moved, removed or
+resized to another footprint, on a net of B0 routed again whose pins the
+ECO left, and on a difference between the removed fill and the ECO's list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check on ECO 1
+     - Result (runs eco1-function, eco1-layout)
+   * - testbench runs, both testbenches and the extra runs
+     - 30 of 30 pass
+   * - lockstep with B0, ports
+     - 23 of 23 runs, 6,081,518 compares, no mismatch, 4,228 excused
+   * - lines and branches
+     - 99.4% and 98.2%
+   * - mutants, all and control logic
+     - 28 of 30 and 19 of 20, B0's survivors
+   * - zone cycles, lanes, handoff cycles, zone total
+     - 420, 8, 8 and 448, as for B0
+   * - faults planted in ``regs``
+     - each of ten fails at least one new run
+
+Not covered: a zone abandoned by ``rst_ifft_n`` cannot set the flag and no
+run checks it, and a write to ``ZONE_LIMIT`` cut by ``rst_reg_n`` after the
+core took it is not run.
+
 Project checks
 --------------
 
@@ -970,6 +1055,22 @@ the last column.
      - an unparsed netlist statement, a cell missing from the power table,
        an unreadable power value and a clock net with no driver
        (``tests/checks``)
+   * - ``eco/eco1_report.py``
+     - ECO 1's final DEF against B0's: no start cell moved, removed or
+       resized to another footprint, no B0 net routed again unless its pins
+       changed, and the removed fill equal to the ECO's list
+     - a copy with ``u_regs.ctl_enable`` moved one site: "1 start cells
+       moved", and a fill list short of 14 names
+   * - ``eco/eco1.tcl`` window check
+     - every new clock sink inside the arrivals of B0's sinks at the slow
+       corner, and at most 0.2 ns of slew at every load of a tapped net
+     - a version of the ECO that left its cells up to 340 um from their
+       targets: new sinks up to 2.669 ns against B0's 2.328 ns
+   * - ``checks/lockstep.py --excuse-read``
+     - as above, with the read data of the given addresses excused from
+       each such read's acknowledge to the next access
+     - ECO 1 against B0 without the excuse: ``regaccess`` fails on its
+       first read of ``ID``
    * - ``make a1_equivalence``
      - the patched RTL proved equal to its synthesis, and A1's final netlist
        proved equal to that synthesis
