@@ -633,6 +633,15 @@ Kept points: the net ``status_wr`` (the core-side write strobe of
 through synthesis, which would otherwise fold the constant into the read
 multiplexer.
 
+In ECO 1 of B0, ``regs`` also holds ``zone_limit`` behind the gate
+``u_gate_zone_limit``, opened by a write to 0x16, and ``zone_late`` behind
+``u_gate_zone_late``, opened by its set or clear. The set compares the
+``zone_total_cycles`` input, the value that ``zone_cycle_pair`` loads at
+``zone_done``, with ``zone_limit``'s output in the same cycle, so no new
+port is needed. The read multiplexer returns the limit at 0x16, the flag in
+``STATUS`` bit 6 and a 1 in ``ID`` bit 0. In the layout these are a netlist
+patch on B0's nets (Riverside-DLMAP specification, section ECO 1 of B0).
+
 desc_in
 ~~~~~~~
 

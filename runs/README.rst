@@ -10,7 +10,9 @@ the standard-cell area with macros, from the placed or routed database.
 The pictures ``layout.png`` (A0) and ``layout-b0.png`` (B0) are drawn by
 ``flow/picture.tcl`` from each revision's final DEF, 640 and 1,400 pixels
 wide (``DLMAP_IMAGE_WIDTH``). B0's is drawn from the release 1.2 layout by
-``make b0_picture``, wide enough for the full macro names.
+``make b0_picture``, wide enough for the full macro names. ``layout-eco1.png``
+shows the region of ECO 1 with its added cells lit, drawn by
+``flow/picture_region.tcl`` (``make eco1_picture``).
 
 .. list-table::
    :header-rows: 1
@@ -238,3 +240,43 @@ wide (``DLMAP_IMAGE_WIDTH``). B0's is drawn from the release 1.2 layout by
      - 0
      - 2,199,418 (63%), 2,216,901 (71%)
      - ``release-1.2.rst``
+   * - decap-fill
+     - 036c492
+     - B0's routed database filled with decap cells first, kit's deck
+     -
+     -
+     -
+     -
+     - 0 markers (590 rules, Metal1 table)
+     -
+     - ``decap-fill.rst``
+   * - eco1-function
+     - 28bda48
+     - ECO 1 RTL: every testbench run, lockstep with B0, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco1-function.rst``
+   * - eco1-layout
+     - 16ac3dc
+     - ECO 1 on B0's routed database: 115 cells in fill, 181 nets routed
+     - +0.099 (sign-off)
+     - 0.00
+     - +0.084 (shift, fast)
+     -
+     - 0
+     - 2,218,950 (71%)
+     - ``eco1-layout.rst``
+   * - eco1-signoff
+     - 16ac3dc
+     - ECO 1 GDS, whole sign-off PASS with --record, 9.75 mW
+     - +0.099
+     - 0.00
+     - +0.084 (shift, fast)
+     -
+     - 0
+     - 2,218,950 (71%)
+     - ``eco1-signoff.rst``
