@@ -139,7 +139,7 @@ database, and each was stopped by a check.
      - the router moves other nets' wires to make way. dont_touch on every
        other net changed nothing.
    * - every other net held as special wiring while the router works
-     - the router found no access to 19 of the patch's pins (DRT-0073)
+     - the router found no access to 19 of the patch's pins
      - held wires lay over those pins
    * - free runs cut wherever another net's Metal1 or Metal2 lay over them
      - the ECO's own window check failed: new sinks up to 2.669 ns against
