@@ -91,6 +91,26 @@ Two earlier starts of the same run were stopped by hand, on layouts of the
 gating work that were laid out again before the run could end (runs
 b0-gating-closure and b0-gating-signoff), so neither gave a result.
 
+ECO 1 of B0
+-----------
+
+``make drc_full DRC_FULL_CONFIGS=dlmap_b0_eco1`` ran the whole deck on ECO
+1's layout of commit 16ac3dc on 5 cores, beside a sign-off run and the
+clean-clone CI run. That layout's final DEF equals the one that CI and the
+release run built (run release-1.3). The run passed with no marker in 3,676
+s (61 minutes): the same 862 rules in the same nine parts as on B0, and the
+GDS held every shape of the database.
+
+.. code-block:: text
+
+   signoff 1.6d: dlmap_b0_eco1 (block, ihp-sg13g2); logs in build/drc_full/dlmap_b0_eco1
+   PASS  drc          3 of 3 items passed, 3676 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_2P_512x16_c2_bm_bist (the kit's)
+           note: density was not checked
+   gds/wires 0 shapes of the database are missing from the GDS
+   gds/cells 0 cells differ between the GDS and the database
+   deck ran 862 KLayout rules
+
 Density
 -------
 

@@ -7,8 +7,9 @@ own build folder ``build/eco1``, then the stock final report and GDS merge
 as flow variant ``eco1``. The netlist patch ``eco/eco1_patch.sv`` is
 synthesized alone (``make eco1_patch``) and listed cell by cell by
 ``eco/eco1_patch.py``. The whole ECO takes about 30 s, the GDS merge
-included. The figures below are from commit 16ac3dc; the release run
-rebuilt the same layout (run release-1.3).
+included. The figures below are from commit 16ac3dc, and the checks' figures
+from the clean clone of commit ee076a8 that CI ran, whose ECO 1 DEF equals
+this one line for line, as does the release run's (run release-1.3).
 
 What the ECO touched
 --------------------
@@ -84,7 +85,7 @@ Checks on the ECO 1 layout
      - ECO 1
    * - core clock insertion and skew, slow corner
      - 2.459 ns, 0.527 ns
-     - 2.459 ns, 0.527 ns (10,084 sinks)
+     - 2.459 ns, 0.526 ns (10,084 sinks, earliest 1.933 ns)
    * - core clock insertion and skew, fast corner
      - 1.004 ns, 0.239 ns
      - 1.004 ns, 0.239 ns
