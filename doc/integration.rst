@@ -387,10 +387,11 @@ ECO 1 of B0
 
 ECO 1 is B0 with a zone time limit, made on B0's routed database. Its die,
 pins, supply straps, macros and every B0 cell keep their places, so the
-chip's floorplan and its routes to the block stay as for B0, and the LEF
-view equals B0's. The GDS, netlist, SPEF and timing views are ECO 1's own
-(``make handoff`` writes them under ``build/handoff/eco1``), since 115
-cells and 181 nets were added or routed again inside the block.
+chip's floorplan and its routes to the block stay as for B0. Its LEF view
+has B0's size and the same pins, and differs only in the obstructions over
+the core. The GDS, netlist, SPEF and timing views are ECO 1's own (``make
+handoff`` writes them under ``build/handoff/eco1``), since 115 cells and
+181 nets were added or routed again inside the block.
 
 Nothing changes at the pins. The ports, their timing, the modes and the
 behaviour at the ports in every cycle are those of B0, apart from the

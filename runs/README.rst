@@ -280,3 +280,13 @@ shows the region of ECO 1 with its added cells lit, drawn by
      - 0
      - 2,218,950 (71%)
      - ``eco1-signoff.rst``
+   * - release-1.3
+     - cfb97c0
+     - clean clone, A0, A1, B0 and ECO 1, release sign-off PASS
+     - +0.408 (A0, A1), +0.099 (B0, ECO 1)
+     - 0.00
+     - +0.054 (A0, A1), +0.099 (B0), +0.084 (ECO 1)
+     - 0 (A0), 4 edges (B0)
+     - 0
+     - 2,199,418 (63%), 2,216,901 and 2,218,950 (71%)
+     - ``release-1.3.rst``
