@@ -2,9 +2,11 @@ ECO 1, function checks before layout
 ====================================
 
 The ECO 1 RTL (B0's sources with the patch ``eco/eco1_rtl.patch``) was run
-through every testbench run, the lockstep comparison with B0 and sign-off's
-function checks before any layout, at commit 28bda48 and again in run
-eco1-signoff. The model and testbench changes are the patches
+through every testbench run at commit 28bda48 and the lockstep comparison
+with B0 at commit a24c9d9, before the final ECO layout. Sign-off's coverage and mutants on
+the same RTL came with the first whole sign-off run of ECO 1, after that
+layout was built, and again in run eco1-signoff; the RTL did not change
+between them. The model and testbench changes are the patches
 ``eco/eco1_model.patch`` and ``eco/eco1_bench.patch``, written from the
 specification and not from the RTL patch.
 
