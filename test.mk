@@ -80,8 +80,8 @@ a1_layout_signoff: $(BUILD)/a1/final/dlmap.gds $(BUILD)/a1/synth/dlmap.v
 	$(SIGNOFF) run signoff/dlmap_a1.toml --only frozen,placement,macros,grid,routing,antenna,slack,clocks,electrical --out $(BUILD)/signoff/layout_a1
 
 # CI: the sources first, then makes side by side, each serial within its own build folder or output: the quick
-# tests with B0's function checks, the A0 checks, A1 on the A0 layout, and B0's checks beside its sign-off groups
-# and ECO 1 on B0's layout once that is built. about 20 threads on 15 cores at the peak.
+# tests with B0's and ECO 1's function checks, the A0 checks, A1 on the A0 layout, and B0's checks beside its
+# sign-off groups and ECO 1 on B0's layout once that is built. about 20 threads on 15 cores at the peak.
 .PHONY: ci_test ci_a0 ci_a0_checks ci_a1 ci_b0 ci_b0_checks ci_b0_signoff ci_eco1
 ci:
 	$(MAKE) --no-print-directory b0_source
@@ -89,7 +89,7 @@ ci:
 	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci_test ci_a0 ci_b0
 
 ci_test:
-	$(MAKE) --no-print-directory -j1 test b0_functional
+	$(MAKE) --no-print-directory -j1 test b0_functional eco1_functional
 
 ci_a0:
 	$(MAKE) --no-print-directory -j1 gds
@@ -113,7 +113,7 @@ ci_b0_checks:
 ci_b0_signoff:
 	$(MAKE) --no-print-directory -j1 b0_early b0_layout_signoff b0_gating
 ci_eco1:
-	$(MAKE) --no-print-directory -j1 eco1_checks eco1_report eco1_layout_signoff eco1_gating eco1_functional
+	$(MAKE) --no-print-directory -j1 eco1_checks eco1_report eco1_layout_signoff eco1_gating
 
 $(BUILD)/place/dlmap.v: $(BUILD)/place/dlmap.def
 	$(call write_netlist,$(BUILD)/place/dlmap.odb,$@)
