@@ -96,13 +96,34 @@ mode, and the Liberty view and SPEF of the slow, typical and fast corners.
 ECO 1's LEF has B0's size and the same 205 pins, and differs from B0's only
 in its obstructions over the core.
 
-CI's script passed on a clean clone of commit ee076a8, whose flow and
-checks are those of cfb97c0, in 2,047 s, beside the whole-deck DRC run of
-ECO 1 on five cores, against 929 s for release 1.2 on an idle machine. It
-now runs the ECO 1 layout after B0's and a third make beside B0's checks and
-sign-off groups, with ECO 1's own checks, the ECO report, sign-off's frozen
-and layout groups, its power check with the gating report and its function
-checks.
+CI's script passed on a clean clone of commit 9c5e914, whose flow and
+checks are those of cfb97c0, in 1,737 s alone on the machine, against 929 s
+for release 1.2 without ECO 1. It now runs the ECO 1 layout after B0's and a
+third make beside B0's checks and sign-off groups, with ECO 1's own checks,
+the ECO report, sign-off's frozen and layout groups and its power check with
+the gating report, while ECO 1's function checks run in the quick-test lane.
+Two earlier clean-clone runs passed as well: ee076a8 in 2,047 s beside the
+whole-deck DRC run of ECO 1 on five cores, and e2096cd in 1,922 s alone,
+with ECO 1's function checks still at the end of its layout lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - CI time
+     - Beside it
+   * - 26871fa (release 1.2)
+     - 929 s
+     - nothing
+   * - ee076a8
+     - 2,047 s
+     - the whole-deck DRC run of ECO 1
+   * - e2096cd
+     - 1,922 s
+     - nothing
+   * - 9c5e914
+     - 1,737 s
+     - nothing
 
 Not judged by the release: the kit's density rules, which need the chip's
 fill (run drc-full gives them on A0), and the surviving mutants, which no
