@@ -1119,3 +1119,105 @@ cells, and its rtl check proves every point, so the open point comes from
 the solver's run and not from the logic. No project check proves the
 register by name, so as a register compare point of A0 it rests on the
 rtl check's random cycles.
+
+Open items
+----------
+
+These items remain open in release 1.3. Each names the run or section that
+holds its figures.
+
+Clock gating of A0, A1 and B0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A0 and A1 keep the clock gating of release 1.0, because they are shipped
+silicon. In the release 1.1 run, 1,823 of their 10,407 flops take their
+clock with no gate and draw 8.86 mW of A0's 18.41 mW on the workload, and
+the 391 clock buffers above the gates draw another 5.69 mW (run
+b0-gating-baseline).
+
+B0 leaves 141 flops ungated: 105 spare flops, 26 synchronizer stages, the
+strobe pin capture and the message assembler's ``port_addr``, which changes
+in 69,661 of the workload's 69,882 core cycles. Their power is 0.75 mW (run
+b0-gating-signoff), and the specification gives the reason for each group
+(Riverside-DLMAP specification, section Clock gating of B0). ECO 1's 17 new
+flops are all gated (run release-1.3).
+
+Mutants and equivalence
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutants survive on A0 and A1 as in release 1.1, four of the 30 drawn over
+all modules, the most that the bar allows, and one of the 20 in control
+logic. On B0 and ECO 1 two and one survive, the same three. None of them
+changes a port in a run that keeps to the specification, so no test catches
+them (sections Coverage and mutants, Revision B0 and ECO 1 of B0).
+
+One of the 33,146 compare points of the sign-off's rtl check of A0, the
+next state of ``u_msg_asm.u_prefix.slots[0]``, is not proved. Its solver
+stops at its conflict limit on the 127 gates that synthesis builds for that
+bit of the frame prefix's slot count, and the point rests on its 20,000
+random cycles. A1's rtl check proves the same cells, the equiv check proves
+the register equal to its synthesis, and the project's own proof covers it
+only through the prefix written to the message buffer, not by name (section
+Equivalence).
+
+The project's equivalence proof takes the reference's x values as
+don't-care. They come from reads one row past the end of the crossbar
+queues' three rows, which the design never makes, and from choices that no
+arm selects. A strict proof register by register would need those reads
+guarded and the unread descriptor, context and CTC read bits removed from
+the RTL, which is frozen. A1's, B0's and ECO 1's final netlists are proved
+against their synthesis, which is proved against their RTL, because the
+direct proof found no relation in its budget (Tools, sections Equivalence
+and Revision B0).
+
+Clock tree, routing and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+B0's tree is built for skew alone and evened out on the routed wires,
+because no narrower choice of buffer sizes met the skew limit with margin
+(run b0-gating-tree). It leaves the crossbar queues' gate enables with the
+least setup slack of the block, +0.099 ns after the ECO, which repairs them
+from a miss of 0.47 ns. ECO 1 keeps that tree.
+
+B0's global routing ends with 4 gcell edges one track over their adjusted
+capacity, all with free tracks, and detailed routing has no violation (run
+b0-gating-signoff).
+
+The flow's shift-mode hold repair on the global routes does not time the
+scan inputs, because the functional constraints' disable of those checks
+stays when the shift constraints are sourced over them. A0 and A1 are kept
+as released, with +0.054 ns of hold at sign-off on a scan chain head. B0's
+routed-database ECO lifts the disable and repairs those paths (run b0-eco).
+
+ECO 1
+~~~~~
+
+ECO 1's frozen comparison excepts the 21 cells that the clock tree gains
+(its 17 flops, 2 gates and 2 leaf buffers), not the removed fill and the
+drivers of the tapped clock nets as its plan asked. The frozen check reports
+neither fill, which has no signal pin, nor a driver that keeps its place and
+input, and it fails on an exception that matches no change. The ECO lists
+the 604 fill cells it removed, and its report compares them with both DEFs
+(design review row E5, runs eco1-layout and eco1-signoff).
+
+ECO 1 taps one load of a core reset leaf through a head buffer and three
+group buffers, so the core reset tree is two levels deeper at the new flops
+(depth 6, insertion 1.792 ns against 1.406 ns, recovery +4.891 ns). The
+block's worst hold is now +0.084 ns (shift mode, fast corner), on the scan
+path from ``zone_fields[1]`` to the overflow flag, whose gate hangs on the
+tapped ``clknet_leaf_66_clk_core``. B0's worst is +0.099 ns (runs
+eco1-layout and eco1-signoff).
+
+Density, fill and size
+~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's density rules are not part of any sign-off run, and were run once
+on A0 alone (run drc-full, section Density). The block carries no metal
+fill, which the chip adds, and no decap cells. The static drop is 0.08% on
+B0 and 0.17% on A0 against a limit of 3% (run release-1.3), and dynamic drop
+is not analysed. Decap cells as fill break no rule of the kit's main deck on
+B0 (run decap-fill), so the flow's fill list could take them.
+
+The design has about 47,000 synthesized cells against the statement's
+estimate of 100,000, with ``LANES`` at 8, the top of its range (runs
+synth-lanes8 and place-gated). Nothing was added to reach the estimate.

@@ -12,7 +12,14 @@ The pictures ``layout.png`` (A0) and ``layout-b0.png`` (B0) are drawn by
 wide (``DLMAP_IMAGE_WIDTH``). B0's is drawn from the release 1.2 layout by
 ``make b0_picture``, wide enough for the full macro names. ``layout-eco1.png``
 shows the region of ECO 1 with its added cells lit, drawn by
-``flow/picture_region.tcl`` (``make eco1_picture``).
+``flow/picture_region.tcl`` (``make eco1_picture``). ``layout.png`` is shown
+in record closure-a0, ``layout-b0.png`` in b0-gating-signoff and b0-vs-a0,
+and ``layout-eco1.png`` in eco1-layout. ``layout-whole.png``, ECO 1's final
+layout, is shown at the top of the README.
+
+Each run that decided something has a record here, and ``signoff.csv``
+holds the recorded figures of all four revisions, against which sign-off's
+record check compares.
 
 .. list-table::
    :header-rows: 1

@@ -67,6 +67,12 @@ in the layout before, and the capacitance repair resized it.
      -
      - 9.736
 
+.. figure:: layout-b0.png
+   :alt: routed B0 layout with the macro names, the macro rows closer together than in A0
+
+   The routed B0 layout of this run, which is release 1.2's, drawn at 1,400
+   pixels so that the macro names fit (``make b0_picture``).
+
 The sign-off figures: setup +0.099 ns and hold +0.099 ns (TNS 0), core
 clock insertion and skew 2.459 and 0.527 ns at the slow corner and 1.004
 and 0.239 ns at the fast one, reset recovery +5.015 ns and removal

@@ -99,6 +99,12 @@ still had 40 tracks of overflow.
      - 0.06%
      - 0.04%
 
+.. figure:: layout.png
+   :alt: routed A0 layout, macros on the north and south edges and the bank strip at the east
+
+   The routed A0 layout of this run, which A1 keeps below Metal1, drawn from
+   the final DEF at 640 pixels (``make picture``).
+
 The worst setup path is the SRAM read of ``u_coded_buf1`` into its capture
 register, which the plan expected to bind. The worst hold path is still the
 head of a scan chain in shift mode at the fast corner, behind its

@@ -68,11 +68,15 @@ Placement and clock taps
 
 The session's own arrivals are the router's, without the derates and RC
 scaling of sign-off, and serve only to hold the new sinks inside B0's
-window. The picture ``layout-eco1.png`` (``make eco1_picture``) shows the
-added cells lit among B0's cells, with the fill and wires left out. Most of
-the patch sits between ``cfg_rdata`` and the ``zone_cycle_pair`` registers
-above the message buffer's SRAM, and a few reset and scan buffers sit in the
-channel east of it.
+window. Most of the patch sits between ``cfg_rdata`` and the
+``zone_cycle_pair`` registers above the message buffer's SRAM, and a few
+reset and scan buffers sit in the channel east of it.
+
+.. figure:: layout-eco1.png
+   :alt: the ECO 1 region, the 115 added cells highlighted between the register block and the SRAM
+
+   ECO 1's cells beside ``u_regs``, lit among B0's cells above the message
+   buffer's SRAM, with fill and wires left out (``make eco1_picture``).
 
 Checks on the ECO 1 layout
 --------------------------

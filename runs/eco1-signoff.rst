@@ -70,3 +70,46 @@ the flag's gate, so its clock arrives a little later.
 
 The gating report on ECO 1's final netlist and the power table is given in
 run release-1.3.
+
+Against B0 in release 1.3
+-------------------------
+
+The release run of commit cfb97c0 built B0 and ECO 1 again from a clean
+clone (run release-1.3). Its figures for both are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B0
+     - ECO 1
+   * - registers
+     - ``ID`` 0xD1600800, 0x16 unmapped, ``STATUS`` bit 6 reads 0
+     - ``ID`` 0xD1600801, ``ZONE_LIMIT`` at 0x16, ``STATUS.zone_late``
+   * - flops, clock gates
+     - 10,425, 450
+     - 10,442, 452
+   * - cells added to B0's routed database
+     - none
+     - 115 (2,050 um2), in the fill beside ``u_regs``
+   * - start cells moved, removed, resized
+     - none
+     - 0, 0 (604 fill cells removed, 66 put back on left sites), 0
+   * - nets routed again
+     - none
+     - 181: 115 new, 66 of B0 rewired, none other
+   * - setup, hold
+     - +0.099 ns, +0.099 ns
+     - +0.099 ns, +0.084 ns
+   * - core clock insertion and skew, slow and fast
+     - 2.459 and 0.527 ns, 1.004 and 0.239 ns
+     - 2.459 and 0.526 ns, 1.004 and 0.239 ns
+   * - power on the workload
+     - 9.74 mW
+     - 9.75 mW
+   * - scan chains
+     - 16, the longest 719
+     - 16, chain 4 from 718 to 735
+   * - testbench runs, lockstep
+     - 23 runs
+     - 30 runs, 23 in lockstep with B0

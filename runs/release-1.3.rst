@@ -41,6 +41,219 @@ of the whole-deck DRC run.
    a1 DEF equal    24 metal and via layers, 0 differ    GDS XOR PASS: the base layers are equal
    b0 DEF equal    24 metal and via layers, 0 differ    GDS XOR PASS: the base layers are equal
 
+Targets and results
+-------------------
+
+The sign-off command ran 30 checks for A0 and for B0, where frozen,
+rebuilt, levels and faults had nothing to judge, 31 for A1, whose frozen
+check is judged against the A0 layout, and 31 for ECO 1, whose frozen check
+is judged against B0's routed layout. The table gives every target of the
+block with its source. Slack is the worst over func and shift mode. For A0
+and A1 the figures equal those of release 1.0 and of runs closure-a0 and
+eco-a1, for B0 those of run b0-gating-signoff, and for ECO 1 those of runs
+eco1-layout and eco1-signoff. The design has one flat level, so there is no
+flat timing across a hierarchy to add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - A0
+     - A1
+     - B0
+     - ECO 1
+     - Source
+   * - core clock setup, slow corner, 5% OCV
+     - 7.692 ns, 0.23 ns uncertainty
+     - +0.408 ns
+     - +0.408 ns
+     - +0.099 ns
+     - +0.099 ns
+     - sign-off slack
+   * - hold, slow, typical and fast corners
+     - 0.05 ns uncertainty
+     - +0.054 ns (shift, fast), +0.095 ns (func, fast)
+     - +0.054 ns (shift, fast), +0.095 ns (func, fast)
+     - +0.099 ns (shift and func, fast)
+     - +0.084 ns (shift, fast), +0.099 ns (func, fast)
+     - sign-off slack
+   * - IFFT and register clocks
+     - 11.16 ns and 20.0 ns
+     - met
+     - met
+     - met
+     - met
+     - sign-off slack
+   * - core clock insertion delay
+     - at most 3.0 ns
+     - 1.974 ns latest at the slow corner, 0.835 ns at the fast corner
+     - 1.974 ns, 0.835 ns
+     - 2.459 ns, 1.004 ns
+     - 2.459 ns, 1.004 ns, with the 17 new sinks
+     - ``checks/clock_tree.tcl``
+   * - core clock skew over every sink, SRAM clock pins included
+     - at most 0.6 ns
+     - 0.459 ns (slow), 0.183 ns (fast)
+     - 0.456 ns (slow), 0.182 ns (fast)
+     - 0.527 ns (slow), 0.239 ns (fast)
+     - 0.526 ns (slow), 0.239 ns (fast)
+     - ``checks/clock_tree.tcl``
+   * - reset recovery and removal, worst
+     - met
+     - +5.014 ns recovery (slow), +0.335 ns removal (fast)
+     - +5.009 ns, +0.335 ns
+     - +5.015 ns, +0.308 ns
+     - +4.891 ns (``zone_late``), +0.308 ns
+     - ``checks/reset_tree.tcl``, sign-off slack
+   * - throughput, ``zone_cycles`` x ``lanes``
+     - at most 3,360
+     - 420 x 8 = 3,360
+     - 420 x 8 = 3,360
+     - 420 x 8 = 3,360
+     - 420 x 8 = 3,360
+     - testbench, workload run
+   * - handoff, coded-buffer read to bank write
+     - at most 10 cycles
+     - 8 in every run
+     - 8 in every run
+     - 8 in every run
+     - 8 in every run
+     - testbench
+   * - zone time with bank backpressure
+     - recorded
+     - 447 cycles (workload)
+     - 448 cycles (workload)
+     - 448 cycles (workload)
+     - 448 cycles (workload)
+     - testbench
+   * - lanes
+     - 4 to 8
+     - 8
+     - 8
+     - 8
+     - 8
+     - testbench
+   * - cells
+     - about 100,000 planned, at most 200,000 (B0: 94,000)
+     - 47,000 synthesized, 60,731 placed with scan, spares and repair
+     - 46,980 synthesized (patched RTL), 60,731 placed
+     - 46,565 synthesized (gated RTL), 61,891 placed
+     - 46,405 synthesized (changed RTL), B0's placed cells and 115 added
+     - sign-off size and placement
+   * - utilization
+     - 62% with spares at the start (B0: its own 69%)
+     - 63.1% final
+     - 63.1% final
+     - 68.9% placed, 71.3% final
+     - B0's and 2,050 um2 of added cells (70.8% by the floorplan check, B0
+       70.7%)
+     - sign-off placement, ``checks/floorplan_check.py``
+   * - outline
+     - A0 and A1: die 3,570,000 to 3,571,200 um2; B0: at most 3,213,500 um2;
+       1.58 to 1.62
+     - die 2,379.36 x 1,500.66 um (3,570,610 um2, 1.586)
+     - the same
+     - die 2,279.04 x 1,409.94 um (3,213,310 um2, 1.616)
+     - B0's
+     - sign-off goals
+   * - static IR drop
+     - at most 3% a rail
+     - 0.17%, each strap fed only at its two ends
+     - 0.17%
+     - 0.08%
+     - 0.08%
+     - sign-off ir
+   * - spare cells
+     - about 2% of cell area, every cell within 150 um
+     - 2.03% of placed cell area, farthest cell 102.2 um, none used
+     - 13 used, 1,283 left (tie cells aside)
+     - 1.97%, farthest cell 98.5 um, none used
+     - 1.87% of final cell area, farthest cell 98.5 um, none used
+     - ``checks/spares.py``
+   * - scan
+     - full scan, chains in one domain
+     - 16 chains, all shift their pattern through the final netlist
+     - the same
+     - the same
+     - the same, one chain 17 flops longer (735)
+     - ``checks/scan_shift.py``
+   * - global routing, router, DRC, LVS, antennas
+     - clean, no waiver
+     - no overflow, 0 violations, DRC and LVS pass
+     - the same
+     - 4 edges one track over the adjusted capacity with free tracks,
+       0 violations, DRC and LVS pass
+     - 0 router violations in the ECO, DRC and LVS pass
+     - flow log, sign-off routing, drc, lvs, antenna
+   * - DRC, whole deck with the extra rules
+     - no marker
+     - 862 rules, no marker
+     - 862 rules, no marker
+     - 862 rules, no marker
+     - 862 rules, no marker
+     - ``make drc_full``, run drc-full
+   * - metal-only change (A1), ECO on a routed database (ECO 1)
+     - A1: no cell added, removed, moved or resized, GDS XOR through Cont
+       empty; ECO 1: no start cell moved, removed or resized
+     -
+     - 0 cells changed, 43 nets rerouted; XOR empty below Metal1
+     -
+     - ECO in free sites: 115 cells added, 0 start cells moved, removed or
+       resized, 181 nets routed (115 new, 66 rewired)
+     - sign-off frozen and goals, ``checks/gds_xor.py``
+   * - coverage
+     - 90% of lines and branches
+     - 99.2% and 98.7%
+     - 99.2% and 98.7% (99.3% and 98.8% with the A1 runs)
+     - 99.3% and 98.1% (99.4% and 98.2% with the A1 runs)
+     - 99.2% and 97.9% (99.4% and 98.2% with the extra runs)
+     - sign-off coverage, the design's testbench alone at a release
+   * - mutants
+     - 85% of 30, 70% of 20 in control logic
+     - 86.7% and 95.0%
+     - 86.7% and 95.0%
+     - 93.3% and 95.0%
+     - 93.3% and 95.0%
+     - sign-off mutants
+   * - equivalence of the final netlist to the RTL
+     - proved
+     - proved in 17 s (settled mode)
+     - proved in two steps through the synthesis
+     - proved in two steps through the synthesis of the gated RTL
+     - proved in two steps through the synthesis of the changed RTL
+     - ``make equivalence``, ``make a1_equivalence``, ``make b0_equivalence``
+   * - power, workload at 130 MHz, typical corner
+     - recorded; B0: at most 15.0 mW
+     - 18.4 mW
+     - 18.4 mW
+     - 9.74 mW
+     - 9.75 mW
+     - sign-off power, goal
+   * - clock gating
+     - throughout (B0)
+     - 82.5% of flops gated, as released
+     - 82.5%, as released
+     - 98.6% of 10,425 flops behind 450 gates, 141 ungated with their
+       reasons
+     - 98.6% of 10,442 flops behind 452 gates, every new flop gated, 141
+       ungated as in B0
+     - ``checks/gating_report.py``
+   * - gate enables, setup against the gate's clock
+     - met
+     - met (sign-off slack)
+     - met
+     - +0.099 ns worst of 450
+     - +0.099 ns worst of 452
+     - ``checks/gate_enables.tcl``
+   * - outputs and registers equal to A1 (B0) or B0 (ECO 1) in every cycle
+     - B0
+     -
+     -
+     - 23 runs, no port or register differs
+     - to B0: 23 runs, no port differs but the read data of ``ID`` and 0x16
+     - ``checks/lockstep.py``, ``checks/register_trace.py``
+
 B0 and ECO 1
 ------------
 
