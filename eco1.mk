@@ -86,9 +86,10 @@ eco1_xcheck: $(ECO1)/xcheck/files.f
 	  tail -1 $(ECO1)/xcheck/$$run.log | grep -q "BENCH PASS" || { tail -20 $(ECO1)/xcheck/$$run.log; exit 1; }; \
 	done
 
-# the power check alone on the final netlist, then the gating report on its table by instance
+# the power and ir checks alone on the final netlist, then the gating report on its table by instance; the
+# current density checks read the same folder
 eco1_gating: $(ECO1)/final/dlmap.gds
-	$(SIGNOFF) run signoff/dlmap_b0_eco1.toml --only power --out $(ECO1)/signoff/power
+	$(SIGNOFF) run signoff/dlmap_b0_eco1.toml --only power,ir --out $(ECO1)/signoff/power
 	python3 checks/gating_report.py $(ECO1)/final/dlmap.v $(ECO1)/signoff/power/power/instances.tsv --json $(ECO1)/checks/gating.json
 
 # the routed layout against its start, placement, supplies, router checks, slack, clocks and electrical rules
@@ -114,3 +115,10 @@ eco1_picture: $(ECO1)/final/region.png
 $(ECO1)/final/region.png: $(ECO1)/final/dlmap.gds flow/picture_region.tcl
 	DLMAP_DEF=$(ECO1)/final/dlmap.def DLMAP_LEFS="$(LAYOUT_LEFS)" DLMAP_CELLS=$(ECO1)/final/added_cells.txt DLMAP_IMAGE=$@ \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash flow/picture_region.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+# the whole ECO 1 layout, 640 pixels wide, as the README shows it
+.PHONY: eco1_whole_picture
+eco1_whole_picture: $(ECO1)/final/whole.png
+$(ECO1)/final/whole.png: $(ECO1)/final/dlmap.gds flow/picture.tcl
+	DLMAP_DEF=$(ECO1)/final/dlmap.def DLMAP_LEFS="$(LAYOUT_LEFS)" DLMAP_IMAGE=$@ DLMAP_IMAGE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_splash -exit flow/picture.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }

@@ -113,7 +113,8 @@ ci_b0_checks:
 ci_b0_signoff:
 	$(MAKE) --no-print-directory -j1 b0_early b0_layout_signoff b0_gating
 ci_eco1:
-	$(MAKE) --no-print-directory -j1 eco1_checks eco1_report eco1_layout_signoff eco1_gating
+	$(MAKE) --no-print-directory -j1 eco1_checks eco1_report eco1_layout_signoff eco1_gating eco1_current_density
+	$(MAKE) --no-print-directory -j1 current_density_probe PROBE_RUN=$(ECO1)/signoff/power
 
 $(BUILD)/place/dlmap.v: $(BUILD)/place/dlmap.def
 	$(call write_netlist,$(BUILD)/place/dlmap.odb,$@)
@@ -126,7 +127,8 @@ $(BUILD)/final/dlmap.v: $(BUILD)/final/dlmap.gds
 scan_sim: $(BUILD)/final/dlmap.v
 	python3 checks/scan_shift.py --netlist $< --chains $(BUILD)/place/scan_chains.txt --work $(BUILD)/scan_sim -- $(call simulate_netlist,$(BUILD)/scan_sim/files.f,scan_tb,1)
 
-# every revision rebuilt to GDS, every own check on each, and the whole sign-off of each; SIGNOFF_FLAGS=--release for a release
+# every revision rebuilt to GDS, every own check on each, the whole sign-off of each and the current density checks on
+# its folders; SIGNOFF_FLAGS=--release for a release
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: gds floorplan_check spares_check change_points scan_sim clock_tree_check reset_tree_check equivalence benches a1 b0 \
@@ -140,4 +142,6 @@ signoff: gds floorplan_check spares_check change_points scan_sim clock_tree_chec
 	$(SIGNOFF) run signoff/dlmap_b0_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dlmap_b0_eco1 || status=1; \
 	python3 checks/gating_report.py $(ECO1)/final/dlmap.v $(BUILD)/signoff/dlmap_b0_eco1/power/instances.tsv \
 	  --json $(BUILD)/signoff/gating_eco1.json || status=1; \
+	$(MAKE) --no-print-directory current_density || status=1; \
+	$(MAKE) --no-print-directory current_density_probe || status=1; \
 	exit $$status
