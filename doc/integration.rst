@@ -12,8 +12,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final layout of each revision into
-``build/handoff/a0``, ``build/handoff/a1`` and ``build/handoff/b0``, rebuilding a layout first
-when the RTL, a patch or a flow input has changed. The timing and parasitic
+``build/handoff/a0``, ``build/handoff/a1``, ``build/handoff/b0`` and
+``build/handoff/eco1``, rebuilding a layout first when the RTL, a patch or a
+flow input has changed. The timing and parasitic
 views come in one file for each of the corners ``slow_1p08V_125C``,
 ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, and the constraints in one file
 for each mode.

@@ -2085,14 +2085,15 @@ b0-gating-tree). B0's tree is therefore built for skew alone, from every
 buffer size, with leaves at a slew of at most 0.2 ns and at most 8 sinks,
 and the routed-database ECO evens it out on the routed wires before it
 repairs the data paths (section Timing repair on the routed database). The
-clock-tree check gives the routed tree an insertion of 2.463 ns and a skew
-of 0.532 ns at the slow corner, and 1.005 ns and 0.240 ns at the fast one
+clock-tree check gives the routed tree an insertion of 2.459 ns and a skew
+of 0.527 ns at the slow corner, and 1.004 ns and 0.239 ns at the fast one
 (run b0-gating-signoff).
 
 A tree built for skew alone gives no useful skew to the crossbar queues'
 gate enables, which run from a gated stage register to a gate whose clock
 pin sits high in the tree. On the routed layout these paths missed by up to
-0.47 ns before the ECO, which buffered and sized them to +0.088 ns.
+0.47 ns before the ECO, which buffered and sized them to +0.089 ns (run
+b0-gating-signoff).
 
 Checks of the gating
 ^^^^^^^^^^^^^^^^^^^^

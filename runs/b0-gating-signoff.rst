@@ -77,8 +77,9 @@ The sign-off figures: setup +0.099 ns and hold +0.099 ns (TNS 0), core
 clock insertion and skew 2.459 and 0.527 ns at the slow corner and 1.004
 and 0.239 ns at the fast one, reset recovery +5.015 ns and removal
 +0.308 ns at worst, static IR drop 0.08% (0.97 mV), 46,565 synthesized and
-61,891 placed cells, 1,140,680 um2 of cells, utilization 69.4% placed and
-71.3% after the ECO, spares 1.97% with the farthest cell 98.5 um from one.
+61,891 placed cells, 1,140,680 um2 of cells, utilization 68.9% placed (the
+floorplan check, 1,082,654 um2 of cells and the macros in the core; this
+record gave 69.4% before) and 71.3% after the ECO, spares 1.97% with the farthest cell 98.5 um from one.
 Global routing ended with 4 gcell edges one track over their adjusted
 capacity, all with free tracks, and the router left no violation. The
 function checks gave 99.4% of lines and 98.2% of branches, and mutants 28

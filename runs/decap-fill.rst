@@ -20,7 +20,7 @@ Method
 
 The trial runs outside CI from the make include ``decap_trial.mk``::
 
-   make -f Makefile -f decap_trial.mk decap_trial DECAP_TRIAL=/var/cache/dlmap/scratch/decap
+   make -f Makefile -f decap_trial.mk decap_trial DECAP_TRIAL=build/decap_trial
 
 It takes these steps, each in the trial's own folder:
 
