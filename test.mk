@@ -114,7 +114,8 @@ ci_b0_signoff:
 	$(MAKE) --no-print-directory -j1 b0_early b0_layout_signoff b0_gating
 ci_eco1:
 	$(MAKE) --no-print-directory -j1 eco1_checks eco1_report eco1_layout_signoff eco1_gating eco1_current_density
-	$(MAKE) --no-print-directory -j1 current_density_probe PROBE_RUN=$(ECO1)/signoff/power
+	$(MAKE) --no-print-directory -j1 current_density_probe PROBE_RUN=$(ECO1)/signoff/power \
+	  PROBE_SPEF=$(ECO1)/signoff/layout/parasitics
 
 $(BUILD)/place/dlmap.v: $(BUILD)/place/dlmap.def
 	$(call write_netlist,$(BUILD)/place/dlmap.odb,$@)
