@@ -48,6 +48,13 @@ Targets
      - the kit's whole DRC deck, extra rules included, on A0, A1, B0 and
        ECO 1 side by side, or on one with ``DRC_FULL_CONFIGS`` (over an
        hour, outside CI)
+   * - ``make current_density``
+     - both current density checks on the four folders of a whole sign-off
+       run, reports under ``build/current_density``
+   * - ``make current_density_probe``
+     - both checks on bad copies of ECO 1's inputs, each of which must fail
+   * - ``make eco1_whole_picture``
+     - ``build/eco1/final/whole.png``, the README's picture, 640 pixels wide
    * - ``make test``
      - the functional checks alone
    * - ``make ci``
@@ -96,8 +103,9 @@ serial within its own build folder.
        scan targets against the start database, spare cells, scan shift,
        clock and reset trees, gate enables, the four-state runs, the two-step
        equivalence proof, every testbench run, the lockstep comparison with
-       B0), the ECO report, sign-off's frozen and layout groups, and its
-       power check with the gating report
+       B0), the ECO report, sign-off's frozen and layout groups, its power
+       and IR checks with the gating report, and both current density
+       checks with their bad-input runs
 
 CI took 1,737 s on a clean clone of commit 9c5e914 alone on the machine,
 against 929 s for release 1.2 without ECO 1 (run release-1.3).
@@ -107,7 +115,8 @@ Sign-off and releases
 
 ``make signoff`` rebuilds all four revisions, runs every own check on each
 and the whole sign-off command on each, with the gating reports of B0 and
-ECO 1, and fails if any fails. A release runs it as ``make signoff
+ECO 1, then both current density checks on each and their bad-input runs,
+and fails if any fails. A release runs it as ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean clone with an empty build folder, and
 only a run that ends in SIGNOFF PASS for every configuration is signed off
 (run release-1.3).

@@ -125,6 +125,36 @@ height, and reads 0.17% on the workload's 18.4 mW. The chip's grid drop to
 its feed points adds to it, so the chip's own budget must leave 3% for the
 block and cover the rest.
 
+Every supply segment, via array and signal or clock net of the four
+layouts stays within the average current density limits of the technology
+LEF, with the worst supply segment at 0.127 of its limit and the worst net
+at 0.143 on wires and vias (run release-1.4, and the specification, section
+Current density). The chip's own straps and vias above the block carry the
+block's whole current and are the chip's to check.
+
+Not analysed
+~~~~~~~~~~~~
+
+No run of the block analyses the items below, and the chip must cover them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason
+   * - dynamic supply drop
+     - sign-off's IR check is static, and the flow has no dynamic analysis.
+       The block carries no decap cells.
+   * - crosstalk delay and noise
+     - timing uses the extracted capacitance with no coupling analysis, and
+       no tool of the flow computes crosstalk
+   * - RMS and peak current on signal nets
+     - the technology LEF gives average limits only, so there is no limit
+       to judge them against
+   * - density rules that need the chip's fill
+     - the block carries no metal fill, so its layers alone miss the minimum
+       densities (run drc-full, section Density)
+
 Clocks
 ------
 

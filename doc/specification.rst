@@ -1226,6 +1226,150 @@ a worst drop of 2.03 mV (0.17%) on ``VDD`` and 1.87 mV on ``VSS``, twice the
 estimate because the power concentrates in the lane band, far inside the
 limit.
 
+Current density
+~~~~~~~~~~~~~~~
+
+The technology LEF of the kit's layout platform gives one average (DC)
+current density limit for each routing and via layer, and no RMS or peak
+limit. The block is judged against these limits, read from the LEF by each
+check and never copied into the project.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Average limit
+     - Used by the block
+   * - Metal1
+     - 1 mA/um
+     - rails and cell supply pins
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - signal and clock nets, Metal4 and Metal5 supply straps
+   * - Via1 to Via4
+     - 0.4 mA a cut
+     - both
+   * - TopVia1
+     - 1.4 mA a cut
+     - supply
+   * - TopMetal1
+     - 15 mA/um
+     - supply straps and pins
+   * - TopVia2, TopMetal2
+     - 10 mA a cut, 16 mA/um
+     - not used
+
+A cut layer's value is read per cut. The LEF format defines it per square
+micron of cut, but the kit's values grow with the cut's area (0.4 mA for the
+0.19 um cuts of Via1 to Via4, 1.4 mA for TopVia1's 0.42 um, 10 mA for
+TopVia2's 0.9 um), about 8 to 12 mA for each square micron of cut, which
+only a rating per cut gives. Read per square micron, a Via1 cut would carry
+0.0144 mA.
+
+The supply grid is judged on the currents of sign-off's static IR analysis,
+which runs the workload's power at the typical corner with the straps fed at
+their north and south ends. Its current file gives each segment of the
+analysis' grid model, node to node, with no width. The grid check
+(``checks/current_density_grid.py``) finds each segment in the final DEF's
+supply wires and pins, or in the supply pin shapes of a placed cell or SRAM
+(from their LEFs), and compares its current with the limit times the width
+of the shapes that carry it. A segment between two shapes, such as a rail
+and a cell's pin finger, takes the narrower one. The model joins each via
+array to the nearest node of each layer, sometimes to several, so the check
+sums the currents of all segments that end on one array and compares the sum
+with the limit times its cut count. It fails on a segment or array over its
+limit, on a segment that lies on no shape, on a via that matches no array, on
+a layer without a limit, and on a missing file or a line it cannot read.
+
+Signal and clock nets are judged by a bound on their average current
+(``checks/current_density_nets.py``). The driver moves the charge
+``Q = (C_wire + C_pins) * V`` on each rising transition of its output, where
+``C_wire`` is the net's largest extracted total over sign-off's three
+corner files, ``C_pins`` the fast corner's Liberty capacitance of each load
+(the larger of rise and fall, and the constraints' load on an output port),
+and ``V`` 1.32 V, the highest supply of the Liberty files. The rate of rising
+transitions is the clock's frequency for every net of a clock tree, gated
+branches included, and half the driver's toggle rate on sign-off's workload
+for any other net. The bound ``Q`` times that rate is compared with the
+capacity of the net's narrowest element: the limit times the width of each
+wire (its nondefault rule's width where it has one) and of each patch, and
+the limit times the cut count of each via. A net whose bound is over is
+judged segment by segment on its routing tree from the driver, each segment
+carrying the charge of the loads beyond it and a share of the wire
+capacitance in proportion to length, with patches left out because they run
+beside a wire and carry none of its current. The check fails as the grid
+check does, and also on a routed net that has no extraction, a load without
+a capacitance, and a clock pin on a net that it cannot trace from a clock
+port.
+
+The router leaves patches only 5 nm wide beside some wires and via landings,
+so the bound against the narrowest element reads up to 0.97 on clock leaf
+nets, and 8 nets of A0 and 18 of B0 and ECO 1 go on to the segment
+judgement, where each passes. Measured on wires and vias alone, no net of
+any revision reaches 0.15 of its limit.
+
+Margins found, as the worst current over its limit (run release-1.4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - A0, A1 grid
+     - B0, ECO 1 grid
+     - A0, A1 nets
+     - B0, ECO 1 nets
+   * - Metal1
+     - 0.127
+     - 0.127
+     - not used
+     - not used
+   * - Via1 to Via4
+     - 0.013
+     - 0.016
+     - 0.143
+     - 0.118
+   * - Metal2, Metal3
+     - not used
+     - not used
+     - 0.143
+     - 0.118
+   * - Metal4
+     - 0.022
+     - 0.009
+     - 0.143
+     - 0.118
+   * - Metal5
+     - 0.015
+     - 0.008
+     - 0.143
+     - 0.118
+   * - TopVia1
+     - 0.019
+     - 0.012
+     - not used
+     - not used
+   * - TopMetal1
+     - 0.014
+     - 0.006
+     - not used
+     - not used
+
+The grid's worst segment on every revision is a cell's 0.26 um Metal1 pin
+finger where it joins the rail (0.033 mA), and its worst arrays are rail via
+stacks of five cuts (0.026 mA on A0 and A1, 0.032 mA on B0 and ECO 1). The nets' worst is a clock tree
+trunk net (``clknet_2_0_0_clk_core`` on A0 and A1, ``clknet_3_1__f_clk_core``
+on B0 and ECO 1) at 0.047 mA on a single cut or a 0.2 um wire, so every
+layer of the table reads the same net. The SRAM input nets reach 0.07 (A0,
+A1) and 0.20 (B0, ECO 1, a gated clock leaf against a patch) and the reset
+trees 3e-5. The ``scan_en`` tree does not toggle on the workload, which runs
+in func mode. With every net rising once a core cycle, a bound that covers
+any workload and shift mode, the worst net reads 0.14 on A0 and A1 and 0.23
+on B0 and ECO 1.
+
+The limits are average limits only, so RMS and peak current are not judged,
+nor is self-heating. Read per square micron of cut, the clock trunks' single
+cuts would be 3.3 times over, and the supply arrays would stay within 0.45.
+
 Clocks
 ~~~~~~
 

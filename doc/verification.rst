@@ -1055,6 +1055,29 @@ the last column.
      - an unparsed netlist statement, a cell missing from the power table,
        an unreadable power value and a clock net with no driver
        (``tests/checks``)
+   * - ``checks/current_density_grid.py``
+     - every supply segment and via array of the final layout within the
+       technology LEF's average current density limit, on sign-off's IR
+       currents of ``VDD`` and ``VSS`` (all four in ``make signoff``, ECO 1
+       in ``make ci``)
+     - a copy of ECO 1's ``VSS`` currents with the worst Metal1 segment
+       raised ten times: "over the limit: VSS Metal1 at (2142.79, 601.08):
+       0.3303 mA against 0.2600 mA" (``make current_density_probe``), and
+       a segment raised past its limit, a via array over its cuts, a layer
+       without a limit, a missing file, an unparsed line and a segment off
+       the database (``tests/checks``)
+   * - ``checks/current_density_nets.py``
+     - every routed signal and clock net's average current bound within the
+       limit of its narrowest wire or via, or of each segment where the
+       bound is over, on sign-off's extraction and workload activity
+       (all four in ``make signoff``, ECO 1 in ``make ci``)
+     - a copy of ECO 1's activity with the core clock ten times faster:
+       "4 nets over their limit, worst clknet_3_1__f_clk_core at 1.183"
+       (``make current_density_probe``), and a net over its limit after the
+       segment judgement, a layer without a limit, missing and empty files,
+       unparsed DEF, SPEF and activity lines, missing sections, an unrouted
+       net, a load without capacitance and a clock pin off the traced trees
+       (``tests/checks``)
    * - ``eco/eco1_report.py``
      - ECO 1's final DEF against B0's: no start cell moved, removed or
        resized to another footprint, no B0 net routed again unless its pins
@@ -1207,6 +1230,21 @@ block's worst hold is now +0.084 ns (shift mode, fast corner), on the scan
 path from ``zone_fields[1]`` to the overflow flag, whose gate hangs on the
 tapped ``clknet_leaf_66_clk_core``. B0's worst is +0.099 ns (runs
 eco1-layout and eco1-signoff).
+
+Current density
+~~~~~~~~~~~~~~~
+
+Both current density checks read the technology LEF's average limits only,
+so RMS and peak current are not judged. They read the cut layers' values per
+cut. The LEF format defines them per square micron of cut, and read so,
+the clock trunks' single cuts would be 3.3 times over their limit
+(Riverside-DLMAP specification, section Current density). The net check
+takes each data net's rate from the workload, which runs in func mode with
+``scan_en`` and ``scan_mode`` held, so shift mode has no rate of its own.
+The report's bound with every net rising once a core cycle, which covers
+shift mode, reads 0.23 at worst (run release-1.4). Dynamic drop, crosstalk
+and the density rules that need the chip's fill are not analysed
+(Riverside-DLMAP integration, section Not analysed).
 
 Density, fill and size
 ~~~~~~~~~~~~~~~~~~~~~~
