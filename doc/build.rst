@@ -107,8 +107,9 @@ serial within its own build folder.
        and IR checks with the gating report, and both current density
        checks with their bad-input runs
 
-CI took 1,737 s on a clean clone of commit 9c5e914 alone on the machine,
-against 929 s for release 1.2 without ECO 1 (run release-1.3).
+CI took 2,019 s on a clean clone of commit ed471aa alone on the machine
+(run release-1.4), against 1,737 s before the current density checks and
+929 s for release 1.2 without ECO 1 (run release-1.3).
 
 Sign-off and releases
 ---------------------
@@ -119,7 +120,7 @@ ECO 1, then both current density checks on each and their bad-input runs,
 and fails if any fails. A release runs it as ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean clone with an empty build folder, and
 only a run that ends in SIGNOFF PASS for every configuration is signed off
-(run release-1.3).
+(run release-1.4).
 
 Folders
 -------

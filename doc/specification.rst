@@ -1335,7 +1335,7 @@ Margins found, as the worst current over its limit (run release-1.4):
      - 0.118
    * - Metal4
      - 0.022
-     - 0.009
+     - 0.010
      - 0.143
      - 0.118
    * - Metal5

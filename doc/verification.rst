@@ -1146,7 +1146,7 @@ rtl check's random cycles.
 Open items
 ----------
 
-These items remain open in release 1.3. Each names the run or section that
+These items remain open in release 1.4. Each names the run or section that
 holds its figures.
 
 Clock gating of A0, A1 and B0

@@ -297,3 +297,14 @@ record check compares.
      - 0
      - 2,199,418 (63%), 2,216,901 and 2,218,950 (71%)
      - ``release-1.3.rst``
+   * - release-1.4
+     - b4d3a3c
+     - clean clone, A0, A1, B0 and ECO 1, release sign-off PASS and both
+       current density checks (grid 0.127, nets 0.143 of the limit at worst)
+     - +0.408 (A0, A1), +0.099 (B0, ECO 1)
+     - 0.00
+     - +0.054 (A0, A1), +0.099 (B0), +0.084 (ECO 1)
+     - 0 (A0), 4 edges (B0)
+     - 0
+     - final DEF equal to release 1.3
+     - ``release-1.4.rst``
