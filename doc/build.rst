@@ -107,7 +107,7 @@ serial within its own build folder.
        and IR checks with the gating report, and both current density
        checks with their bad-input runs
 
-CI took 2,019 s on a clean clone of commit ed471aa alone on the machine
+CI took 1,789 s on a clean clone of commit a1d8210 alone on the machine
 (run release-1.4), against 1,737 s before the current density checks and
 929 s for release 1.2 without ECO 1 (run release-1.3).
 

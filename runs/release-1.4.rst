@@ -164,15 +164,15 @@ inputs, and each failed as it must, so the make target passed:
 CI
 --
 
-CI's script passed on a clean clone of commit ed471aa alone on the machine
-in 2,019 s, against 1,737 s for release 1.3. The ECO 1 lane, the longest,
+CI's script passed on a clean clone of commit a1d8210, whose flow and
+checks are those of b4d3a3c, alone on the machine in 1,789 s, and on one of
+ed471aa in 2,019 s, against 1,737 s for release 1.3. The ECO 1 lane, the longest,
 now runs sign-off's IR check with its power check (about 200 s more), both
 current density checks on ECO 1 and both bad-input runs. In that run the net
 check read the typical corner's SPEF alone, which the power and IR run
 extracts, and gave 0.106 where the release gives 0.118. Commit b4d3a3c makes
-it read the three corners' SPEF by name from ECO 1's layout-group run, which
-was checked on that CI clone's folders (0.118, probe 1.183), and changes no
-step's run time.
+it read the three corners' SPEF by name from ECO 1's layout-group run, and
+the run on a1d8210 then gave the release's figures (0.118, probe 1.183).
 
 Not judged by the release: RMS and peak current, dynamic supply drop,
 crosstalk, and the density rules that need the chip's fill
