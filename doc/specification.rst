@@ -1368,7 +1368,8 @@ on B0 and ECO 1.
 
 The limits are average limits only, so RMS and peak current are not judged,
 nor is self-heating. Read per square micron of cut, the clock trunks' single
-cuts would be 3.3 times over, and the supply arrays would stay within 0.45.
+cuts would be 3.3 (B0, ECO 1) to 4.0 (A0, A1) times over, and the supply
+arrays would stay within 0.45.
 
 Clocks
 ~~~~~~

@@ -1237,8 +1237,8 @@ Current density
 Both current density checks read the technology LEF's average limits only,
 so RMS and peak current are not judged. They read the cut layers' values per
 cut. The LEF format defines them per square micron of cut, and read so,
-the clock trunks' single cuts would be 3.3 times over their limit
-(Riverside-DLMAP specification, section Current density). The net check
+the clock trunks' single cuts would be 3.3 (B0, ECO 1) to 4.0 (A0, A1)
+times over their limit (Riverside-DLMAP specification, section Current density). The net check
 takes each data net's rate from the workload, which runs in func mode with
 ``scan_en`` and ``scan_mode`` held, so shift mode has no rate of its own.
 The report's bound with every net rising once a core cycle, which covers
