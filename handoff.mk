@@ -43,7 +43,7 @@ $(HANDOFF)/$(1)/dlmap.v: $(2)/dlmap.v
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/dlmap.lef: $(2)/dlmap.gds flow/write_abstract.tcl
+$(HANDOFF)/$(1)/dlmap.lef: $(2)/dlmap.gds $(2)/dlmap.def flow/write_abstract.tcl
 	mkdir -p $$(@D) $(HANDOFF)/work/$(1)
 	$$(call run_layout_script,flow/write_abstract.tcl,$(HANDOFF)/work/$(1)/dlmap.lef.log,DLMAP_DEF=$(2)/dlmap.def DLMAP_LEFS="$$(LAYOUT_LEFS)" DLMAP_LEF=$$@)
 

@@ -44,6 +44,13 @@ Targets
    * - ``make handoff``
      - ``build/handoff/a0``, ``a1``, ``b0`` and ``eco1``: GDS, netlist, LEF,
        the SDC of each mode, and the SPEF and Liberty view of each corner
+   * - ``make abstract_antenna_check``
+     - the antenna figures of the four LEF views against their final
+       layouts, logs under ``build/handoff/work/antenna``
+   * - ``make antenna_top``
+     - A0's LEF view in a small top with a long Metal3 run into
+       ``desc_data[0]``, under the chip's antenna check with and without the
+       pin's gate area
    * - ``make drc_full``
      - the kit's whole DRC deck, extra rules included, on A0, A1, B0 and
        ECO 1 side by side, or on one with ``DRC_FULL_CONFIGS`` (over an

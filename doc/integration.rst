@@ -32,9 +32,11 @@ for each mode.
      - final netlist with scan chains, spare, fill and antenna cells
      - written from the final database
    * - ``dlmap.lef``
-     - abstract with the outline, signal pins, ``VDD`` and ``VSS`` on
-       TopMetal1, and obstructions on Metal1 to TopMetal1
-     - ``write_abstract_lef`` on the final layout
+     - abstract with the outline, signal pins with their antenna figures,
+       ``VDD`` and ``VSS`` on TopMetal1, and obstructions on Metal1 to
+       TopMetal1
+     - ``write_abstract_lef`` on the final layout, the antenna figures
+       worked from the final database
    * - ``dlmap_func.sdc``, ``dlmap_shift.sdc``
      - the constraints of each mode as signed off, resolved to plain SDC with
        propagated clocks and the port budgets referenced to a register
@@ -62,6 +64,55 @@ inside the block and are not in the views. The arcs carry no on-chip
 variation derate, so the chip's own 5% derates apply to them as to any
 cell. A clock to output then agrees with flat timing of the block within
 2 ps at the slow and fast corners.
+
+Antenna figures
+~~~~~~~~~~~~~~~
+
+Every signal pin of the LEF view carries the antenna figures of its net
+inside the block, so that the chip's antenna check of a net ending on a
+block pin counts the block's gates, diffusion and metal with its own. Areas
+are in square microns with six decimals, which is exact on the 1 nm grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Statement
+     - Value
+     - Layer given
+   * - ``ANTENNAGATEAREA``
+     - sum of the gate areas of the cell and SRAM inputs on the net, from
+       their LEF pins
+     - the pin's layer
+   * - ``ANTENNADIFFAREA``
+     - diffusion of the net's driver and of every antenna diode on it, from
+       their LEF pins
+     - the net's top layer inside the block
+   * - ``ANTENNAPARTIALMETALAREA``
+     - one for each routing layer of the net: the top area of its wires with
+       their end extensions, the router's patches and the via enclosures,
+       overlaps counted once, less the part under the pin's own port
+     - that layer
+   * - ``ANTENNAPARTIALCUTAREA``
+     - one for each cut layer of the net: the sum of its cut areas
+     - that layer
+
+A gate is counted from the pin's layer even where the block reaches it over
+a higher layer, and diffusion only from the net's top layer, so both err
+towards a violation. The metal of a layer is the whole net's on that layer,
+not only the part joined to the pin through that layer and those below it,
+which makes it an upper bound. The port itself is left out because the chip's
+check takes it from the port geometry. The router's abstract writer also
+gives the cumulative ratios of the block's own gates (``ANTENNAMAXAREACAR``,
+``ANTENNAMAXSIDEAREACAR``, ``ANTENNAMAXCUTCAR``), which the chip's check adds
+to its own. They are kept as written and are not checked.
+
+No output has a gate area in any revision. The inputs with an antenna diode,
+and so a diffusion area, are ``scan_en``, ``scan_in[1]``, ``scan_in[5]``,
+``scan_in[11]``, ``scan_in[13]`` and ``scan_in[14]`` on A0 and A1, and
+``desc_data[8]``, ``scan_mode``, ``scan_in[1]``, ``scan_in[3]``,
+``scan_in[11]``, ``scan_in[13]`` and ``scan_in[14]`` on B0 and ECO 1. Bits 36
+to 61 of ``desc_data`` connect to nothing inside the block, so each carries
+only a metal area of 0 on its own layer.
 
 Outline and pins
 ----------------

@@ -1246,6 +1246,38 @@ shift mode, reads 0.23 at worst (run release-1.4). Dynamic drop, crosstalk
 and the density rules that need the chip's fill are not analysed
 (Riverside-DLMAP integration, section Not analysed).
 
+Abstract antenna figures
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make abstract_antenna_check`` runs ``checks/abstract_antenna.py`` on the
+LEF view of each revision. It works every figure of the Riverside-DLMAP
+integration notes, section Antenna figures, again from the final DEF's
+components, nets and routing and from the cell and SRAM LEFs, and fails on a
+signal pin missing from the view, a statement missing or left over, a gate or
+diffusion area off by more than the last decimal and a metal area off by
+more than 0.1% or 0.001 um^2, whichever is larger. A missing file or a line
+of the view or of the DEF's routing that it cannot read fails it too. The
+four views agree exactly. ``make antenna_top`` places A0's view in a top
+with one driver and a Metal3 run of 406.9 um into ``desc_data[0]``, joined
+to the driver over a short Metal4 bridge, so that on Metal3 the run sees the
+pin's gate area of 0.1807 um^2 and no diffusion. The chip's check must find
+it over Metal3's cumulative ratio of 200 with the gate area (467.4) and must
+leave the net unchecked without it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input that failed it
+   * - ``checks/abstract_antenna.py``
+     - A0's view with the gate area of ``desc_data[0]`` raised to 0.190700:
+       "desc_data[0]: ANTENNAGATEAREA 0.190700, expected 0.180700", and a
+       missing pin, a missing cut area, a missing file, an unparsed line of
+       the view and of the DEF (``tests/checks``)
+   * - ``make antenna_top``
+     - A0's view with the gate area of ``desc_data[0]`` raised to 10 um^2:
+       no violation with the gate area, so the target fails
+
 Density, fill and size
 ~~~~~~~~~~~~~~~~~~~~~~
 
