@@ -44,6 +44,11 @@ Targets
    * - ``make handoff``
      - ``build/handoff/a0``, ``a1``, ``b0`` and ``eco1``: GDS, netlist, LEF,
        the SDC of each mode, and the SPEF and Liberty view of each corner
+   * - ``make power_corners``
+     - the power and IR checks of each revision at the slow, typical and
+       fast corners under ``build/power_corners``, the table of each as
+       ``build/handoff/<revision>/dlmap_power.csv``, and the supply grid's
+       current density at the corner of highest power
    * - ``make abstract_antenna_check``
      - the antenna figures of the four LEF views against their final
        layouts, logs under ``build/handoff/work/antenna``

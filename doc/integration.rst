@@ -37,6 +37,11 @@ for each mode.
        TopMetal1
      - ``write_abstract_lef`` on the final layout, the antenna figures
        worked from the final database
+   * - ``dlmap_power.csv``
+     - workload power at each corner, split into internal, switching and
+       leakage, with the SRAMs' share and the rail currents
+     - sign-off's power and IR checks at each corner (section Power by
+       corner)
    * - ``dlmap_func.sdc``, ``dlmap_shift.sdc``
      - the constraints of each mode as signed off, resolved to plain SDC with
        propagated clocks and the port budgets referenced to a register
@@ -182,6 +187,197 @@ LEF, with the worst supply segment at 0.127 of its limit and the worst net
 at 0.143 on wires and vias (run release-1.4, and the specification, section
 Current density). The chip's own straps and vias above the block carry the
 block's whole current and are the chip's to check.
+
+Power by corner
+~~~~~~~~~~~~~~~
+
+The tables give the workload's power at each corner, from sign-off's power
+and IR checks run at that corner with its Liberty files and extracted
+parasitics (run power-corners). The activity is the same at every corner,
+because the workload is simulated without cell delays, and glitch power is
+left out. The block has one supply, so ``VDD`` and ``VSS`` each carry the
+total power over the corner's supply voltage, and with the clocks stopped
+they carry the leakage current alone. The SRAM column is the 13 macros'
+internal, switching and leakage power together and rests on the macros' own
+Liberty power data (marked S). The fast corner draws the most on every
+revision. ``make power_corners`` writes each table as
+``build/handoff/<revision>/dlmap_power.csv``.
+
+.. list-table:: A0
+   :header-rows: 1
+
+   * - Corner
+     - Supply (V)
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Total (mW)
+     - SRAMs, S (mW)
+     - Rail current (mA)
+     - Leakage current (uA)
+     - Static drop (%)
+   * - ``slow_1p08V_125C``
+     - 1.08
+     - 11.14
+     - 3.81
+     - 0.073
+     - 15.02
+     - 0.894
+     - 13.91
+     - 67.2
+     - 0.17
+   * - ``typ_1p20V_25C``
+     - 1.20
+     - 13.85
+     - 4.54
+     - 0.016
+     - 18.41
+     - 0.993
+     - 15.34
+     - 13.3
+     - 0.17
+   * - ``fast_1p32V_m40C``
+     - 1.32
+     - 17.13
+     - 5.34
+     - 0.036
+     - 22.50
+     - 1.307
+     - 17.05
+     - 27.7
+     - 0.17
+
+.. list-table:: A1
+   :header-rows: 1
+
+   * - Corner
+     - Supply (V)
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Total (mW)
+     - SRAMs, S (mW)
+     - Rail current (mA)
+     - Leakage current (uA)
+     - Static drop (%)
+   * - ``slow_1p08V_125C``
+     - 1.08
+     - 11.14
+     - 3.81
+     - 0.073
+     - 15.03
+     - 0.895
+     - 13.91
+     - 67.2
+     - 0.17
+   * - ``typ_1p20V_25C``
+     - 1.20
+     - 13.85
+     - 4.55
+     - 0.016
+     - 18.41
+     - 0.993
+     - 15.35
+     - 13.3
+     - 0.17
+   * - ``fast_1p32V_m40C``
+     - 1.32
+     - 17.13
+     - 5.34
+     - 0.036
+     - 22.51
+     - 1.308
+     - 17.05
+     - 27.7
+     - 0.17
+
+.. list-table:: B0
+   :header-rows: 1
+
+   * - Corner
+     - Supply (V)
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Total (mW)
+     - SRAMs, S (mW)
+     - Rail current (mA)
+     - Leakage current (uA)
+     - Static drop (%)
+   * - ``slow_1p08V_125C``
+     - 1.08
+     - 5.18
+     - 2.88
+     - 0.074
+     - 8.13
+     - 0.896
+     - 7.53
+     - 69.0
+     - 0.08
+   * - ``typ_1p20V_25C``
+     - 1.20
+     - 6.34
+     - 3.38
+     - 0.016
+     - 9.74
+     - 0.994
+     - 8.11
+     - 13.6
+     - 0.08
+   * - ``fast_1p32V_m40C``
+     - 1.32
+     - 7.89
+     - 3.91
+     - 0.037
+     - 11.84
+     - 1.308
+     - 8.97
+     - 28.1
+     - 0.08
+
+.. list-table:: ECO 1
+   :header-rows: 1
+
+   * - Corner
+     - Supply (V)
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Total (mW)
+     - SRAMs, S (mW)
+     - Rail current (mA)
+     - Leakage current (uA)
+     - Static drop (%)
+   * - ``slow_1p08V_125C``
+     - 1.08
+     - 5.18
+     - 2.88
+     - 0.075
+     - 8.14
+     - 0.896
+     - 7.54
+     - 69.1
+     - 0.08
+   * - ``typ_1p20V_25C``
+     - 1.20
+     - 6.34
+     - 3.39
+     - 0.016
+     - 9.75
+     - 0.994
+     - 8.12
+     - 13.6
+     - 0.08
+   * - ``fast_1p32V_m40C``
+     - 1.32
+     - 7.89
+     - 3.92
+     - 0.037
+     - 11.85
+     - 1.308
+     - 8.98
+     - 28.1
+     - 0.08
 
 Not analysed
 ~~~~~~~~~~~~

@@ -1366,6 +1366,19 @@ in func mode. With every net rising once a core cycle, a bound that covers
 any workload and shift mode, the worst net reads 0.14 on A0 and A1 and 0.23
 on B0 and ECO 1.
 
+The grid is judged at the typical corner, where sign-off's IR analysis
+runs. The fast corner draws the most workload power on every revision (22.50
+mW on A0 and 11.84 mW on B0, Riverside-DLMAP integration, section Power by
+corner), and its rail current is 1.111 (A0, A1) and 1.105 (B0, ECO 1) times
+the typical corner's. Scaled by that ratio, on the basis that each
+segment's current grows as the rail's total does, the grid's worst of 0.127
+becomes 0.141 (A0, A1) and 0.140 (B0, ECO 1). The IR analysis run at the
+fast corner itself and judged by the same grid check gives 0.142 (A0, A1)
+and 0.145 (B0, ECO 1), both on a Metal1 pin finger, so a single cell's
+current grows a little more than the total there. Its other
+layers stay within 0.025 (Metal4 of A0 and A1) and 0.018 (vias of B0 and
+ECO 1) (run power-corners).
+
 The limits are average limits only, so RMS and peak current are not judged,
 nor is self-heating. Read per square micron of cut, the clock trunks' single
 cuts would be 3.3 (B0, ECO 1) to 4.0 (A0, A1) times over, and the supply

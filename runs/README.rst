@@ -308,3 +308,16 @@ record check compares.
      - 0
      - final DEF equal to release 1.3
      - ``release-1.4.rst``
+   * - power-corners
+     - 84d2eae
+     - power and ir checks at the slow, typical and fast corners on release
+       1.4's layouts: 15.02, 18.41 and 22.50 mW (A0), 8.13, 9.74 and 11.84
+       mW (B0), grid current density at the fast corner 0.142 (A0) and
+       0.145 (B0)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power-corners.rst``
