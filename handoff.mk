@@ -33,7 +33,8 @@ define handoff_views
 .PHONY: handoff_$(1)
 handoff_$(1): $(HANDOFF)/$(1)/dlmap.gds $(HANDOFF)/$(1)/dlmap.v $(HANDOFF)/$(1)/dlmap.lef \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/dlmap_$(mode).sdc) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/dlmap_$(corner).spef $(HANDOFF)/$(1)/dlmap_$(corner).lib)
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/dlmap_$(corner).spef $(HANDOFF)/$(1)/dlmap_$(corner).lib) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/dlmap_shift_$(corner).lib)
 
 $(HANDOFF)/$(1)/dlmap.gds: $(2)/dlmap.gds
 	mkdir -p $$(@D)
@@ -56,6 +57,12 @@ $(HANDOFF)/$(1)/dlmap_%.spef: $(2)/dlmap.gds flow/write_parasitics.tcl
 $(HANDOFF)/$(1)/dlmap_%.lib: $(HANDOFF)/$(1)/dlmap_%.spef $(HANDOFF)/work/undriven.sdc flow/write_timing_model.tcl
 	$$(call run_layout_script,flow/write_timing_model.tcl,$(HANDOFF)/work/$(1)/dlmap_$$*.lib.log,DLMAP_DEF=$(2)/dlmap.def DLMAP_LEFS="$$(LAYOUT_LEFS)" \
 	  DLMAP_LIBS="$$(call corner_libs,$$*,$$(sram_corner_$$*))" DLMAP_SPEF=$$< DLMAP_SDC=$(HANDOFF)/work/undriven.sdc DLMAP_CORNER=$$* DLMAP_LIB=$$@)
+
+# shift mode, with the scan ports timed against the clock of each chain
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/dlmap_shift_$(corner).lib): $(HANDOFF)/$(1)/dlmap_shift_%.lib: \
+	$(HANDOFF)/$(1)/dlmap_%.spef $(HANDOFF)/work/undriven.sdc flow/write_timing_model.tcl
+	$$(call run_layout_script,flow/write_timing_model.tcl,$(HANDOFF)/work/$(1)/dlmap_shift_$$*.lib.log,DLMAP_DEF=$(2)/dlmap.def DLMAP_LEFS="$$(LAYOUT_LEFS)" \
+	  DLMAP_LIBS="$$(call corner_libs,$$*,$$(sram_corner_$$*))" DLMAP_SPEF=$$< DLMAP_SDC=$(HANDOFF)/work/undriven.sdc DLMAP_CORNER=$$* DLMAP_MODE=shift DLMAP_LIB=$$@)
 
 # constraints of each mode as signed off, with the port budgets resolved against the slow corner's tree
 $(HANDOFF)/$(1)/dlmap_%.sdc: $(HANDOFF)/$(1)/dlmap_slow_1p08V_125C.spef constraints/dlmap.sdc flow/write_constraints.tcl

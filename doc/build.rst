@@ -43,7 +43,13 @@ Targets
        gating report; its frozen and layout groups
    * - ``make handoff``
      - ``build/handoff/a0``, ``a1``, ``b0`` and ``eco1``: GDS, netlist, LEF,
-       the SDC of each mode, and the SPEF and Liberty view of each corner
+       the SDC of each mode, the SPEF of each corner, and the Liberty view of
+       each corner in each mode, and the power table of
+       each corner
+   * - ``make timing_view_check``
+     - chosen arcs of every Liberty view against flat timing of its layout
+       at the same corner and mode, reports under
+       ``build/handoff/work/timing_view``
    * - ``make power_corners``
      - the power and IR checks of each revision at the slow, typical and
        fast corners under ``build/power_corners``, the table of each as

@@ -59,5 +59,14 @@ prove_netlists = tools/equivalence_netlists.sh $(1) $(2) $(abspath $(realpath $(
 # zero-delay four-state simulation of a netlist with the kit's cell models
 simulate_netlist = $(POPPY) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) -f $(1) --top $(2) --seed $(3)
 
+# the same from a random two-state start of module $(4) and seed $(3). Clock gates whose enables come from
+# flops without reset keep their gated clocks unknown after reset in the four-state cell models, so the tone
+# path of a netlist never leaves X when it starts from X.
+simulate_netlist_started = $(POPPY) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) \
+	--two-state=random:$(3) --two-state-module $(4) -f $(1) --top $(2) --seed $(3)
+
 # a layout script $(1) with the settings $(3) in its environment, logged to $(2)
 run_layout_script = $(3) $(LAYPNR) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
+# the layout tool as a timer, for checks that hold the views it writes against its own flat timing
+LAYOUT_TIMER = $(LAYPNR)
