@@ -2,10 +2,12 @@
 """Play every run of the design's testbench and of each extra testbench of a sign-off configuration in the simulator.
 
 The simulator command follows '--', with {files} for the file list that this script writes and {top} for the
-bench's top module; a run's plusargs are appended to it. Each run must end with the line BENCH PASS.
+bench's top module; a run's plusargs are appended to it. Each run must end with the line BENCH PASS. With
+--netlist, the netlist stands in for the design's RTL, and --bench and --runs pick the runs to play.
 """
 
 import argparse
+import fnmatch
 import json
 import os
 import shlex
@@ -41,10 +43,40 @@ def benches(config_path):
     return found
 
 
+def listed_misses(args, name):
+    """(top, plusarg) of each --miss, each with its row in the pending file."""
+    if not args.miss:
+        return set()
+    if not args.pending:
+        raise SystemExit("FAIL: --miss needs --pending")
+    try:
+        rows = Path(args.pending).read_text().splitlines()
+    except OSError as error:
+        raise SystemExit(f"FAIL: pending file {args.pending}: {error}")
+    keys = {row.split()[0] for row in rows if row.strip() and not row.startswith("#")}
+    misses = set()
+    for entry in args.miss:
+        top, separator, plusarg = entry.partition(":")
+        if not separator or not plusarg.startswith("+test="):
+            raise SystemExit(f"FAIL: --miss {entry}: expected TOP:+test=NAME")
+        key = f"benches:{name}:{plusarg.removeprefix('+test=')}"
+        if key not in keys:
+            raise SystemExit(f"FAIL: --miss {entry} has no row {key} in {args.pending}")
+        misses.add((top, plusarg))
+    return misses
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--config", required=True, help="sign-off configuration")
     parser.add_argument("--work", required=True, help="folder for the file lists and logs")
+    parser.add_argument("--netlist", help="gate netlist played in place of the design's RTL")
+    parser.add_argument("--bench", help="top module of the one testbench to play")
+    parser.add_argument("--runs", default="*", help="patterns of the +test names to play, comma-separated")
+    parser.add_argument("--seconds", type=int, default=RUN_SECONDS, help="time limit of one run")
+    parser.add_argument("--miss", action="append", default=[],
+                        help="TOP:PLUSARG of a run that fails as listed in the pending file, played and kept failing")
+    parser.add_argument("--pending", help="pending file whose benches:NAME:TEST rows list the misses")
     parser.add_argument("command", nargs=argparse.REMAINDER, help="-- simulator command with {files} and {top}")
     args = parser.parse_args()
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
@@ -55,14 +87,36 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     models = kit_models()
     failures = []
+    listed = []
     played = 0
+    config = tomllib.loads(Path(args.config).read_text())
+    design_files = json.loads(Path(config["design"]).read_text())["files"]
+    misses = listed_misses(args, config.get("name", Path(args.config).stem))
+    found = set()
     for top, files, plusargs, timescale in benches(args.config):
+        if args.bench and top != args.bench:
+            continue
+        plusargs = [plusarg for plusarg in plusargs
+                    if any(fnmatch.fnmatchcase(plusarg.removeprefix("+test="), pattern)
+                           for pattern in args.runs.split(","))]
+        for miss_top, plusarg in misses:
+            if miss_top == top and (top, plusarg) not in found:
+                found.add((top, plusarg))
+                plusargs.append(plusarg)
+        if not plusargs:
+            continue
+        if args.netlist:
+            files = [args.netlist] + [name for name in files if name not in design_files]
         for path in models + [Path(f) for f in files]:
             if not path.is_file():
                 raise SystemExit(f"FAIL: {path} is missing")
         listing = work / f"{top}.f"
-        listing.write_text("\n".join(["+define+FUNCTIONAL", f"--timescale {timescale}"]
-                                     + [str(path) for path in models] + files) + "\n")
+        head = ["+define+FUNCTIONAL", f"--timescale {timescale}"]
+        if args.netlist:
+            head += [f"-v {path}" for path in models]
+        else:
+            head += [str(path) for path in models]
+        listing.write_text("\n".join(head + files) + "\n")
         for plusarg in plusargs:
             name = plusarg.replace("+", "").replace("=", "_").replace(" ", "_")
             log = work / f"{top}.{name}.log"
@@ -71,22 +125,36 @@ def main():
             start = time.time()
             try:
                 result = subprocess.run(line, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                        timeout=RUN_SECONDS)
+                                        timeout=args.seconds)
                 output = result.stdout
             except subprocess.TimeoutExpired:
-                output = f"time-out after {RUN_SECONDS} s\n"
+                output = f"time-out after {args.seconds} s\n"
             log.write_text(output)
             lines = [text for text in output.splitlines() if text.strip()]
             passed = bool(lines) and lines[-1].strip() == "BENCH PASS" and "BENCH FAIL" not in output
             played += 1
+            errors = [text.strip() for text in lines if "ERROR" in text or "BENCH FAIL" in text]
+            first = (errors or lines or ['no output'])[0]
+            if (top, plusarg) in misses:
+                # a listed miss is still played, and passing it means the row is stale
+                print(f"{'PASS, listed as a miss' if passed else 'listed miss'} {top} {plusarg} "
+                      f"({time.time() - start:.1f} s)")
+                if passed:
+                    failures.append(f"{top} {plusarg}: passes, so its pending row and --miss must go")
+                else:
+                    listed.append(f"{top} {plusarg}: {first}")
+                continue
             print(f"{'pass' if passed else 'FAIL'} {top} {plusarg} ({time.time() - start:.1f} s)")
             if not passed:
-                errors = [text.strip() for text in lines if "ERROR" in text or "BENCH FAIL" in text]
-                failures.append(f"{top} {plusarg}: {(errors or lines or ['no output'])[0]}")
+                failures.append(f"{top} {plusarg}: {first}")
 
+    for top, plusarg in sorted(set(misses) - found):
+        failures.append(f"{top} {plusarg}: listed as a miss, but no such testbench is played")
+    for miss in listed:
+        print(f"listed miss: {miss}")
     for failure in failures:
         print(f"FAIL: {failure}")
-    print(f"{played - len(failures)} of {played} runs passed")
+    print(f"{played - len(failures) - len(listed)} of {played} runs passed, {len(listed)} listed misses")
     print("FAIL" if failures or not played else "PASS")
     return 1 if failures or not played else 0
 

@@ -371,7 +371,8 @@ write to either has no effect.
 ``FRAME_CTX``, ``FRAME_NUMBER`` and the header registers are read by the
 block only at an accepted frame strobe, and ``PILOT_SEED`` only at zone start.
 ``rst_ifft_n`` alone leaves every register but ``HANDOFF_MAX`` and
-``STATUS.sweeping`` as it is. ``rst_core_n`` clears ``ZONE_LIMIT`` and
+``STATUS.sweeping`` as it is. A zone that ``rst_ifft_n`` abandons is never judged
+against ``ZONE_LIMIT``. ``rst_core_n`` clears ``ZONE_LIMIT`` and
 ``STATUS.zone_late``, and ``rst_reg_n`` alone leaves both.
 
 Requests that meet

@@ -629,8 +629,11 @@ Outcome of a transfer that a reset interrupts:
   reset, and ``STATUS.sweeping`` falls. ``ZONE_CYCLES``,
   ``ZONE_TOTAL_CYCLES``, ``ZONE_INFO`` and ``ZONE_COUNT`` keep their values.
   ``ZONE_INFO`` then describes the abandoned zone, which ``ZONE_COUNT`` does
-  not count. The next full coded buffer starts a zone at symbol 0. If both
-  coded buffers are full at the reset, the older frame is sent first.
+  not count. In ECO 1 the abandoned zone loads no total, so it never sets
+  ``STATUS.zone_late`` whatever its length, a flag already set stays set,
+  and ``ZONE_LIMIT`` keeps its value for the next zone. The next full coded
+  buffer starts a zone at symbol 0. If both coded buffers are full at the
+  reset, the older frame is sent first.
 * ``rst_reg_n`` alone: the core domain is not reset. ``reg_ack`` and
   ``reg_rdata`` fall to 0 and stay there during the reset, and the port takes
   a new request once it leaves reset.

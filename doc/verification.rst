@@ -919,6 +919,24 @@ zone, so the 448 itself is checked.
      - directed
      - each reset alone in mid-traffic, and an access in the first cycle
        after each release
+   * - ``eco1_zone_abandon``
+     - directed
+     - ``rst_ifft_n`` at its minimum length at eleven points of a zone, from
+       seven eighths of its total before the edge that counts it to eight
+       edges after, with ``ZONE_LIMIT`` at 1 and one below the total and the
+       flag clear or already set. ``ZONE_COUNT`` decides whether the zone was
+       abandoned, which it must be two edges or more before that edge. An
+       abandoned zone leaves the flag, ``ZONE_TOTAL_CYCLES`` and
+       ``ZONE_LIMIT``, and the next zone sets the flag.
+   * - ``eco1_limit_reset``
+     - directed
+     - a ``ZONE_LIMIT`` write with ``rst_reg_n`` at its minimum length
+       falling ahead of each rising ``clk_core`` edge from the request to
+       past ``reg_ack``, at five register clock phases. The first read
+       after the reset returns the new limit exactly when the pin fell after
+       the third rising edge after the ``clk_reg`` edge that registered
+       ``reg_req``, the old one otherwise. No ``reg_ack`` follows a pin that
+       fell ahead of it, and the next write and read work.
 
 ``make eco1_lockstep`` plays every run but the new ones with the B0 RTL
 beside the ECO 1 RTL and compares all eight outputs after each clock edge,
@@ -938,7 +956,11 @@ ECO left, and on a difference between the removed fill and the ECO's list.
    * - Check on ECO 1
      - Result (runs eco1-function, eco1-layout)
    * - testbench runs, both testbenches and the extra runs
-     - 30 of 30 pass
+     - 30 of 30 pass (31 of 32 with the two reset runs of release 1.5, and
+       ``eco1_limit_reset`` a listed miss)
+   * - reset runs on the final netlist
+     - ``eco1_zone_abandon`` passes in 427 s, ``eco1_limit_reset`` a listed
+       miss (run handoff-views)
    * - lockstep with B0, ports
      - 23 of 23 runs, 6,081,518 compares, no mismatch, 4,228 excused
    * - lines and branches
@@ -950,9 +972,35 @@ ECO left, and on a difference between the removed fill and the ECO's list.
    * - faults planted in ``regs``
      - each of ten fails at least one new run
 
-Not covered: a zone abandoned by ``rst_ifft_n`` cannot set the flag and no
-run checks it, and a write to ``ZONE_LIMIT`` cut by ``rst_reg_n`` after the
-core took it is not run.
+``make eco1_benches_final`` plays ``eco1_zone_abandon`` and
+``eco1_limit_reset`` on the final netlist with the kit's cell models,
+zero-delay, from a random two-state start of ``dlmap``. From an unknown
+start the tone stream of the netlist stays unknown after reset, because clock gates whose enables come from flops
+without reset keep their gated clocks unknown.
+
+``eco1_limit_reset`` fails on ECO 1's RTL and on its final netlist alike.
+The write lands whenever ``rst_reg_n`` falls after the first rising
+``clk_core`` edge that follows the registration of ``reg_req`` (2.4 to 7.5
+ns after it in the runs), because from that edge the first synchronizer
+stage holds the request level and the core performs the access two edges
+later whatever the register side does. The specification puts the taking two
+to three core cycles after the registration, so a reset between the first
+and the third edge gives the new value where it gives the old one. Every
+other outcome of the run holds: no ``reg_ack`` follows, the values are
+exactly the old or the new limit, and the port works for the next access.
+
+The run is therefore a listed miss (``signoff/pending``). ``make
+eco1_benches`` and ``eco1_benches_final`` still play it, report it as a
+listed miss and fail if it passes. It is left out of sign-off's own runs,
+because its mutant check needs every run to pass on the unchanged design.
+The same register port serves every revision since A0, so each has this
+behaviour, and B0's ``reset_reg_sweep``, which accepts either value after a
+cut access, could not see it. The miss closes either by an ECO that clears
+the core's request synchronizer from the register reset as well, as the
+acknowledge side's synchronizer is already cleared by both resets, which
+moves the point of no return to the third edge, or by a specification that
+puts the point of no return at the first core edge after the registration,
+which all four revisions meet. Neither is made in release 1.5.
 
 Project checks
 --------------

@@ -42,7 +42,7 @@ diff -ruN a/tb/dlmap_directed_tb.sv b/tb/dlmap_directed_tb.sv
  
    // Two frame contexts with no descriptors, and the ZONE_INFO that each
    // gives: a 23-byte DL-MAP and an 18-byte UL-MAP, so the ends differ too.
-@@ -773,6 +776,478 @@
+@@ -773,6 +776,812 @@
        fail($sformatf("STATUS reads 0x%08h once the frame has gone", data));
    endtask
  
@@ -518,10 +518,344 @@ diff -ruN a/tb/dlmap_directed_tb.sv b/tb/dlmap_directed_tb.sv
 +    end
 +  endtask
 +
++  // rst_ifft_n at its minimum length in a zone whose total passes ZONE_LIMIT. The pin falls 1 ns after
++  // the falling clk_core edge ahead of a given rising edge, so the zone is abandoned when that edge is the
++  // one that counts the zone or an earlier one.
++  task automatic ifft_reset_before(input int edge_number);
++    if (core_falls >= edge_number) begin
++      fail($sformatf("rst_ifft_n ahead of core edge %0d comes too late (edge %0d)", edge_number, core_falls));
++      return;
++    end
++    wait (core_falls == edge_number);
++    #(PIN_DELAY);
++    rst_ifft_n = 1'b0;
++    #(IFFT_RESET_PS * 1ps);
++    rst_ifft_n = 1'b1;
++  endtask
++
++  // An empty frame after a core reset, or with the flag set, after a first zone that set it and a
++  // reset of the IFFT domain that cut its tone stream, so the read side starts from reset in both.
++  task automatic abandon_setup(input logic [15:0] limit, input bit late_before, input int phase,
++                               output int transfer_edge);
++    if (!late_before) begin
++      zone_start(limit, phase, transfer_edge);
++      return;
++    end
++    zone_start(limit, 0, transfer_edge);
++    wait_zones(1);
++    expect_register(ADDR_STATUS, ZONE_LATE, ZONE_LATE, "zone_late after the first zone");
++    pin_reset(1);
++    repeat (20 + phase)
++      @(negedge clk_reg);
++    frame_pulse();
++    send_last_descriptor(transfer_edge);
++  endtask
++
++  // one read of ZONE_COUNT a number of core cycles after the last descriptor, which returns the count
++  // from before the counting edge when it meets it
++  int abandon_old_until;
++  int abandon_new_from;
++
++  task automatic abandon_count_trial(input bit late_before, input int lead, input int phase, output bit counted);
++    logic [31:0] data;
++    int          transfer_edge;
++    int          access_edge;
++    int          offset;
++
++    abandon_setup(16'h1, late_before, phase, transfer_edge);
++    repeat (lead)
++      @(negedge clk_core);
++    timed_access(1'b0, ADDR_ZONE_COUNT, 32'h0, data, access_edge);
++    offset = access_edge - transfer_edge;
++    counted = data === late_before + 1;
++    if (data === late_before)
++      abandon_old_until = offset > abandon_old_until ? offset : abandon_old_until;
++    else if (counted)
++      abandon_new_from = offset < abandon_new_from ? offset : abandon_new_from;
++    else
++      fail($sformatf("ZONE_COUNT reads 0x%08h %0d edges after the transfer", data, offset));
++    wait_zones(late_before + 1);
++  endtask
++
++  // the rising clk_core edge that counts the zone, as an offset from the last descriptor's edge
++  task automatic abandon_locate(input bit late_before, output int end_edges, output int spread, output int total);
++    logic [31:0] data;
++    int          transfer_edge;
++    int          access_edge;
++    int          early;
++    int          late;
++    int          middle;
++    int          polls;
++    bit          counted;
++
++    spread = 1;
++
++    // coarse, by polling
++    abandon_setup(16'h1, late_before, 0, transfer_edge);
++    early = 0;
++    polls = 0;
++    do begin
++      timed_access(1'b0, ADDR_ZONE_COUNT, 32'h0, data, access_edge);
++      if (data === late_before)
++        early = access_edge - transfer_edge;
++      polls++;
++    end while (data === late_before && polls < POLL_LIMIT);
++    late = access_edge - transfer_edge;
++    if (data !== late_before + 1) begin
++      fail($sformatf("ZONE_COUNT reads 0x%08h after an empty frame", data));
++      return;
++    end
++    register_read(ADDR_ZONE_TOTAL_CYCLES, data);
++    total = int'(data[15:0]);
++
++    // bisect the lead, then read at every cycle near it
++    abandon_old_until = -1;
++    abandon_new_from = 1 << 30;
++    early -= 10;
++    while (late - early > 1) begin
++      middle = (early + late) / 2;
++      abandon_count_trial(late_before, middle, 0, counted);
++      if (counted)
++        late = middle;
++      else
++        early = middle;
++    end
++    for (int lead = late - 3; lead <= late + 1; lead++)
++      abandon_count_trial(late_before, lead, 0, counted);
++
++    end_edges = abandon_old_until;
++    spread = abandon_new_from - abandon_old_until;
++    if (spread < 1 || spread > 4)
++      fail($sformatf("ZONE_COUNT reads the old count up to %0d edges after the transfer and the new from %0d",
++                     abandon_old_until, abandon_new_from));
++    $display("%s: total %0d cycles, counted %0d to %0d core edges after the last descriptor",
++             late_before ? "zone after a late zone" : "zone after a core reset", total, end_edges,
++             abandon_new_from - 1);
++  endtask
++
++  // The counting edge is located to within a few edges, and after a reset of the IFFT domain it moves
++  // by one edge with the phase of clk_ifft, so near it the outcome is read from ZONE_COUNT.
++  localparam int ABANDON_SPREAD = 2;
++  localparam int ABANDON_WAIT = 300;
++
++  task automatic zone_abandon_sweep();
++    logic [31:0] data;
++    logic [15:0] limit;
++    logic [15:0] limits [2];
++    int          distances [11];
++    int          end_edges;
++    int          spread;
++    int          total;
++    int          first_total;
++    int          transfer_edge;
++    int          next_total;
++    int          zones;
++    int          abandoned [2];
++    int          completed [2];
++    bit          complete;
++    string       trial;
++
++    first_total = 0;
++    for (int late_before = 0; late_before < 2; late_before++) begin
++      abandon_locate(late_before[0], end_edges, spread, total);
++      if (late_before == 0)
++        first_total = total;
++      limits = '{16'h1, 16'(total - 1)};
++      distances = '{-(total * 7) / 8, -total / 2, -total / 4, -8, -2, -1, 0, 1, 2, 3, 8};
++      abandoned[late_before] = 0;
++      completed[late_before] = 0;
++      foreach (limits[index]) begin
++        limit = limits[index];
++        foreach (distances[point]) begin
++          trial = $sformatf("rst_ifft_n ahead of core edge %0d from the zone's count with ZONE_LIMIT %0d and zone_late %0d",
++                            distances[point], limit, late_before);
++          abandon_setup(limit, late_before[0], 0, transfer_edge);
++          ifft_reset_before(transfer_edge + end_edges + distances[point]);
++          repeat (ABANDON_WAIT)
++            @(negedge clk_core);
++
++          // the flag follows the count, which is port-visible and loads at the same edge
++          register_read(ADDR_ZONE_COUNT, data);
++          complete = data === late_before + 1;
++          if (data !== late_before && !complete)
++            fail($sformatf("ZONE_COUNT reads 0x%08h, %s", data, trial));
++          if (complete ? distances[point] <= -ABANDON_SPREAD : distances[point] > spread + ABANDON_SPREAD - 1)
++            fail($sformatf("zone %s with %s", complete ? "counted" : "abandoned", trial));
++          zones = late_before + int'(complete);
++          abandoned[late_before] += int'(!complete);
++          completed[late_before] += int'(complete);
++          expect_register(ADDR_ZONE_TOTAL_CYCLES, 32'hFFFFFFFF,
++                          complete ? total : (late_before ? first_total : 0),
++                          $sformatf("ZONE_TOTAL_CYCLES, %s", trial));
++          expect_register(ADDR_ZONE_LIMIT, 32'hFFFFFFFF, limit, $sformatf("ZONE_LIMIT, %s", trial));
++          expect_register(ADDR_STATUS, ZONE_LATE, (late_before || complete) ? ZONE_LATE : 32'h0,
++                          $sformatf("zone_late, %s", trial));
++
++          // the limit still acts on the next zone
++          register_write(ADDR_STATUS, ZONE_LATE);
++          expect_register(ADDR_STATUS, ZONE_LATE, 32'h0, "zone_late after writing 1");
++          frame_pulse();
++          send_last_descriptor(transfer_edge);
++          wait_zones(zones + 1);
++          register_read(ADDR_ZONE_TOTAL_CYCLES, data);
++          next_total = int'(data[15:0]);
++          if (!zone_late_expected(next_total, limit))
++            fail($sformatf("zone after the reset runs %0d cycles, not over ZONE_LIMIT %0d", next_total, limit));
++          expect_register(ADDR_STATUS, ZONE_LATE, ZONE_LATE, $sformatf("zone_late of the zone after %s", trial));
++          expect_register(ADDR_ZONE_LIMIT, 32'hFFFFFFFF, limit, "ZONE_LIMIT after the next zone");
++        end
++      end
++      $display("rst_ifft_n with zone_late %0d: %0d zones abandoned and %0d counted at %0d points from %0d to %0d edges about the count",
++               late_before, abandoned[late_before], completed[late_before], $size(distances), distances[0],
++               distances[$size(distances) - 1]);
++      if (abandoned[late_before] == 0 || completed[late_before] == 0)
++        fail("the reset sweep did not cross the zone's count");
++    end
++  endtask
++
++  // A ZONE_LIMIT write cut by rst_reg_n at its minimum length, the pin falling 1 ns after each falling
++  // clk_core edge from the request to well past reg_ack. The core performs the access at the third
++  // rising clk_core edge after the clk_reg edge that registers reg_req, so the write lands only when the
++  // pin falls after that edge, and reg_ack never follows once the pin has fallen ahead of it.
++  localparam int TAKE_EDGES = ACCESS_EDGES;
++
++  int ack_rises = 0;
++
++  always @(posedge reg_ack)
++    ack_rises++;
++
++  task automatic limit_reset_sweep();
++    logic [31:0] data;
++    logic [15:0] old_limit;
++    logic [15:0] new_limit;
++    logic [15:0] expected;
++    bit          acknowledged;
++    bit          registered;
++    bit          lands;
++    int          first_edge;
++    int          fall_edge;
++    int          taken;
++    int          acks_start;
++    int          acks_at_pin;
++    int          trial;
++    int          unregistered;
++    int          untaken;
++    int          landed;
++    int          answered;
++    int          misplaced [ZONE_PHASES];
++    int          last_old [ZONE_PHASES];
++    int          first_new [ZONE_PHASES];
++    real         reg_phase;
++    realtime     registered_at;
++    realtime     gap [ZONE_PHASES];
++
++    trial = 0;
++    unregistered = 0;
++    untaken = 0;
++    landed = 0;
++    answered = 0;
++    for (int phase = 0; phase < ZONE_PHASES; phase++) begin
++      last_old[phase] = -1;
++      first_new[phase] = 1 << 30;
++      misplaced[phase] = 0;
++      gap[phase] = 0;
++      for (int step = 0; step <= access_core_cycles + 2; step++) begin
++        trial++;
++        old_limit = 16'h1000 | 16'(trial);
++        new_limit = ~old_limit;
++        register_write(ADDR_ZONE_LIMIT, {16'h0, old_limit});
++        expect_register(ADDR_ZONE_LIMIT, 32'hFFFFFFFF, old_limit, "ZONE_LIMIT ahead of the trial");
++        repeat (phase)
++          @(negedge clk_reg);
++
++        acks_start = ack_rises;
++        registered = 0;
++        first_edge = 0;
++        fork
++          register_access(1'b1, ADDR_ZONE_LIMIT, {16'h0, new_limit}, data, acknowledged);
++          begin
++            @(request_raised);
++            fork
++              begin
++                @(posedge clk_reg);
++                registered = rst_reg_n === 1'b1;
++                first_edge = core_rises;
++                registered_at = $realtime;
++                @(posedge clk_core);
++                gap[phase] = $realtime - registered_at;
++              end
++              begin
++                repeat (step + 1)
++                  @(negedge clk_core);
++                #(PIN_DELAY);
++                // keep the pin off the clk_reg edges, which fall on multiples of 10 ns
++                reg_phase = $realtime - 10.0 * $floor($realtime / 10.0);
++                if (reg_phase < 0.25 || reg_phase > 9.75)
++                  #0.5ns;
++                fall_edge = core_falls;
++                acks_at_pin = ack_rises;
++                rst_reg_n = 1'b0;
++                #(REG_RESET_PS * 1ps);
++                rst_reg_n = 1'b1;
++              end
++            join
++          end
++        join
++
++        // what the specification gives for the cycle of the pin, from the port's clocks alone
++        taken = first_edge + TAKE_EDGES - 1;
++        lands = registered && fall_edge > taken;
++        expected = lands ? new_limit : old_limit;
++        if (acks_at_pin != acks_start) begin
++          answered++;
++          if (!lands)
++            fail($sformatf("reg_ack rose ahead of the core's taking edge (pin after edge %0d, taken at %0d)",
++                           fall_edge, taken));
++        end else begin
++          if (acknowledged || ack_rises != acks_at_pin)
++            fail($sformatf("reg_ack for a write cut by rst_reg_n after core edge %0d from the registration",
++                           fall_edge - first_edge));
++          if (!registered)
++            unregistered++;
++          else if (lands)
++            landed++;
++          else
++            untaken++;
++        end
++
++        // first access after the reset, then the port as usual
++        register_read(ADDR_ZONE_LIMIT, data);
++        if (registered && data === {16'h0, old_limit})
++          last_old[phase] = fall_edge - first_edge > last_old[phase] ? fall_edge - first_edge : last_old[phase];
++        if (registered && data === {16'h0, new_limit})
++          first_new[phase] = fall_edge - first_edge < first_new[phase] ? fall_edge - first_edge : first_new[phase];
++        if (data === {16'h0, ~expected}) begin
++          misplaced[phase]++;
++          $display("ZONE_LIMIT write of 0x%04h over 0x%04h cut by rst_reg_n after core edge %0d from the registration (phase %0d): reads 0x%08h, expected 0x%04h",
++                   new_limit, old_limit, fall_edge - first_edge, phase, data, expected);
++        end else if (data !== {16'h0, expected}) begin
++          fail($sformatf("ZONE_LIMIT write of 0x%04h over 0x%04h cut by rst_reg_n after core edge %0d from the registration: reads 0x%08h",
++                         new_limit, old_limit, fall_edge - first_edge, data));
++        end
++        register_write(ADDR_ZONE_LIMIT, 32'h0000_5A5A);
++        expect_register(ADDR_ZONE_LIMIT, 32'hFFFFFFFF, 32'h0000_5A5A, "ZONE_LIMIT write after rst_reg_n");
++      end
++      $display("rst_reg_n phase %0d, first core edge %.3f ns after registration: old limit with the pin after edges 0 to %0d, new from edge %0d",
++               phase, gap[phase], last_old[phase], first_new[phase]);
++      if (misplaced[phase] != 0 || first_new[phase] != TAKE_EDGES)
++        fail($sformatf("phase %0d: %0d trials against the specification, the write lands once the pin falls after core edge %0d from the registration, where the core takes it at edge %0d",
++                       phase, misplaced[phase], first_new[phase], TAKE_EDGES));
++    end
++    $display("rst_reg_n on a ZONE_LIMIT write: %0d trials, %0d ahead of registration, %0d registered but not taken, %0d taken without reg_ack, %0d acknowledged",
++             trial, unregistered, untaken, landed, answered);
++    if (untaken == 0 || landed == 0)
++      fail("the reset sweep missed the old or the new limit after registration");
++  endtask
++
    initial begin
      $timeformat(-9, 3, " ns", 0);
      if (!$value$plusargs("test=%s", test_name)) begin
-@@ -804,6 +1279,11 @@
+@@ -804,6 +1613,13 @@
        "status_clear": status_clear_sweep();
        "handoff_clear": handoff_clear_sweep();
        "a1_flag_sweep": overflow_flag_sweep();
@@ -530,6 +864,8 @@ diff -ruN a/tb/dlmap_directed_tb.sv b/tb/dlmap_directed_tb.sv
 +      "eco1_flag_sweep": zone_late_sweep();
 +      "eco1_limit_sweep": zone_limit_sweep();
 +      "eco1_resets": zone_limit_resets();
++      "eco1_zone_abandon": zone_abandon_sweep();
++      "eco1_limit_reset": limit_reset_sweep();
        default: fail($sformatf("no run named %s", test_name));
      endcase
  
