@@ -19,7 +19,7 @@ sram_corner_typ_1p20V_25C = typ_1p20V_25C
 sram_corner_fast_1p32V_m40C = fast_1p32V_m55C
 
 .PHONY: handoff
-handoff: $(foreach revision,$(REVISIONS),handoff_$(revision))
+handoff: $(foreach revision,$(REVISIONS),handoff_$(revision)) abstract_antenna_check antenna_top timing_view_check
 
 # write_timing_model counts an input's driving cell into every arc, so the timing views are written without it
 $(HANDOFF)/work/undriven.sdc: constraints/dlmap.sdc
@@ -34,7 +34,7 @@ define handoff_views
 handoff_$(1): $(HANDOFF)/$(1)/dlmap.gds $(HANDOFF)/$(1)/dlmap.v $(HANDOFF)/$(1)/dlmap.lef \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/dlmap_$(mode).sdc) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/dlmap_$(corner).spef $(HANDOFF)/$(1)/dlmap_$(corner).lib) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/dlmap_shift_$(corner).lib)
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/dlmap_shift_$(corner).lib) $(HANDOFF)/$(1)/dlmap_power.csv
 
 $(HANDOFF)/$(1)/dlmap.gds: $(2)/dlmap.gds
 	mkdir -p $$(@D)

@@ -81,12 +81,14 @@ a1_layout_signoff: $(BUILD)/a1/final/dlmap.gds $(BUILD)/a1/synth/dlmap.v
 
 # CI: the sources first, then makes side by side, each serial within its own build folder or output: the quick
 # tests with B0's and ECO 1's function checks, the A0 checks, A1 on the A0 layout, and B0's checks beside its
-# sign-off groups and ECO 1 on B0's layout once that is built. about 20 threads on 15 cores at the peak.
+# sign-off groups and ECO 1 on B0's layout once that is built. about 20 threads on 15 cores at the peak. last,
+# the LEF and timing views of all four with their checks; the power table of each corner is left to make handoff.
 .PHONY: ci_test ci_a0 ci_a0_checks ci_a1 ci_b0 ci_b0_checks ci_b0_signoff ci_eco1
 ci:
 	$(MAKE) --no-print-directory b0_source
 	$(MAKE) --no-print-directory eco1_source
 	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci_test ci_a0 ci_b0
+	$(MAKE) --no-print-directory -j3 --output-sync=recurse abstract_antenna_check antenna_top timing_view_check
 
 ci_test:
 	$(MAKE) --no-print-directory -j1 test b0_functional eco1_functional

@@ -43,9 +43,8 @@ Targets
        gating report; its frozen and layout groups
    * - ``make handoff``
      - ``build/handoff/a0``, ``a1``, ``b0`` and ``eco1``: GDS, netlist, LEF,
-       the SDC of each mode, the SPEF of each corner, and the Liberty view of
-       each corner in each mode, and the power table of
-       each corner
+       the SDC of each mode, the SPEF of each corner, the Liberty view of
+       each corner in each mode, and the power table
    * - ``make timing_view_check``
      - chosen arcs of every Liberty view against flat timing of its layout
        at the same corner and mode, reports under

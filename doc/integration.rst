@@ -14,10 +14,10 @@ Hand-off views
 ``make handoff`` writes the views of the final layout of each revision into
 ``build/handoff/a0``, ``build/handoff/a1``, ``build/handoff/b0`` and
 ``build/handoff/eco1``, rebuilding a layout first when the RTL, a patch or a
-flow input has changed. The timing and parasitic
-views come in one file for each of the corners ``slow_1p08V_125C``,
-``typ_1p20V_25C`` and ``fast_1p32V_m40C``, and the constraints in one file
-for each mode.
+flow input has changed. The parasitic views come in one file for each of
+the corners ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``,
+the timing views in one file for each corner and mode, and the constraints
+in one file for each mode.
 
 .. list-table::
    :header-rows: 1
@@ -53,22 +53,49 @@ for each mode.
      - ``extract_parasitics`` on the final DEF with the platform's rules,
        capacitance scaled by 1.12 (slow), 1.0 (typical) and 0.88 (fast)
    * - ``dlmap_<corner>.lib``
-     - timing view: setup and hold at the inputs, clock to output, the
-       clock tree delays, minimum period and pulse width
+     - functional timing view: setup and hold at the inputs, clock to
+       output, the clock tree delays, minimum period and pulse width
      - ``write_timing_model`` in a session of its own for each corner, from
        the corner's SPEF and the functional constraints less their input
        drive, clocks propagated over the built tree
+   * - ``dlmap_shift_<corner>.lib``
+     - shift-mode timing view: setup and hold at each ``scan_in`` and clock
+       to output at each ``scan_out`` against the clock of its chain
+     - the same from the shift constraints (every clock at 25 MHz,
+       ``scan_en`` and ``scan_mode`` held at 1)
 
 Each timing view is written with one corner loaded, because with several
 corners in a session the fast view would carry the slow clock to output.
 The input drive is left out because the view would otherwise count the
-driving cell into every arc, and the chip adds its own. The views hold
-functional mode only, so the scan pins carry no arcs and the chip times
-shift from the netlist and SPEF. Path exceptions between clocks bound paths
-inside the block and are not in the views. The arcs carry no on-chip
-variation derate, so the chip's own 5% derates apply to them as to any
-cell. A clock to output then agrees with flat timing of the block within
-2 ps at the slow and fast corners.
+driving cell into every arc, and the chip adds its own. Path exceptions
+between clocks bound paths inside the block and are not in the views.
+
+In the shift views ``scan_in[13:0]`` and ``scan_out[13:0]`` are timed
+against ``clk_core``, ``scan_in[14]`` and ``scan_out[14]`` against
+``clk_ifft`` and ``scan_in[15]`` and ``scan_out[15]`` against ``clk_reg``.
+``scan_en`` and ``scan_mode`` carry no arc in either mode, because each mode
+holds them constant, so the chip must time a change of ``scan_en`` itself.
+The functional inputs keep their functional setup and hold arcs in the
+shift views too, because the data checks of a scan flop hold whatever its
+scan enable, which is pessimistic but harmless at 25 MHz. The reset pins
+carry recovery arcs only, and in shift mode ``rst_core_n`` also gains an arc
+against ``clk_reg``, since it reaches every flop directly.
+
+The setup and hold arcs already include the block's 5% derates, and the
+clock to output arcs none. The chip should therefore apply its own 5% cell
+delay derate to the views and no further check derate. Each view is held
+against flat timing of the layout at its corner and mode by ``make
+timing_view_check``, on a descriptor, tone and register input and output in
+functional mode and on ``scan_in`` and ``scan_out`` 0, 14 and 15 in shift
+mode. Against the layout tool's own timer, which writes the views, every
+arc agrees within 3.5 ps (the limit of the check is 5 ps). Against
+sign-off's timer, clock to output agrees within 2.1 ps in functional mode
+and 7.5 ps in shift mode, where the early clock to output of ``scan_out[14]``
+on B0 and ECO 1 at the slow corner is 7.5 ps later in the view, so the chip
+should keep that much margin on hold at the scan outputs. The hold of
+``tone_ready`` reads 14 to 33 ps more pessimistic in the views than in
+sign-off's timer, because the two timers differ on one cell arc of that path
+(run handoff-views).
 
 Antenna figures
 ~~~~~~~~~~~~~~~
