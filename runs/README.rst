@@ -321,3 +321,15 @@ record check compares.
      -
      -
      - ``power-corners.rst``
+   * - handoff-views
+     - cda9af7
+     - make handoff on release 1.4's layouts: antenna figures on all 203
+       signal pins of each LEF view, shift-mode timing views held within 3.5
+       ps of flat timing, ECO 1's two reset runs (one listed miss)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``handoff-views.rst``
