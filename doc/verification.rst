@@ -1191,10 +1191,62 @@ the solver's run and not from the logic. No project check proves the
 register by name, so as a register compare point of A0 it rests on the
 rtl check's random cycles.
 
+Hand-off view checks
+~~~~~~~~~~~~~~~~~~~~
+
+``make abstract_antenna_check`` runs ``checks/abstract_antenna.py`` on the
+LEF view of each revision. It works every figure of the Riverside-DLMAP
+integration notes, section Antenna figures, again from the final DEF's
+components, nets and routing and from the cell and SRAM LEFs, and fails on a
+signal pin missing from the view, a statement missing or left over, a gate or
+diffusion area off by more than the last decimal and a metal area off by
+more than 0.1% or 0.001 um^2, whichever is larger. A missing file or a line
+of the view or of the DEF's routing that it cannot read fails it too. The
+four views agree exactly. ``make antenna_top`` places A0's view in a top
+with one driver and a Metal3 run of 406.9 um into ``desc_data[0]``, joined
+to the driver over a short Metal4 bridge, so that on Metal3 the run sees the
+pin's gate area of 0.1807 um^2 and no diffusion. The chip's check must find
+it over Metal3's cumulative ratio of 200 with the gate area (467.4) and must
+leave the net unchecked without it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input that failed it
+   * - ``checks/abstract_antenna.py``
+     - A0's view with the gate area of ``desc_data[0]`` raised to 0.190700:
+       "desc_data[0]: ANTENNAGATEAREA 0.190700, expected 0.180700", and a
+       missing pin, a missing cut area, a missing file, an unparsed line of
+       the view and of the DEF (``tests/checks``)
+   * - ``make antenna_top``
+     - A0's view with the gate area of ``desc_data[0]`` raised to 10 um^2:
+       no violation with the gate area, so the target fails
+   * - ``checks/timing_view.py``
+     - chosen arcs of every functional and shift-mode timing view against
+       flat timing of the layout at the view's corner and mode, within 5 ps
+       of the timer that wrote the view
+     - a fast view written with two corners loaded: "desc_ready
+       clock_to_output_late against clk_core: view 2.4700 ns, flat 1.0206
+       ns, +1449.4 ps", a slow view relabelled as fast, a functional view in
+       place of the shift view, a missing view
+   * - ``checks/power_table.py``
+     - each corner's power and ir runs passed and ran at that corner, and
+       the table's parts add up to the total
+     - the typical run given as the fast one: "the power run is not at
+       corner fast_1p32V_m40C", a failed check, a run without SRAMs, a
+       missing folder (``tests/checks``)
+   * - ``checks/benches.py --miss``
+     - a listed miss is played and must fail, with its row in
+       ``signoff/pending``
+     - a passing run listed as a miss: "passes, so its pending row and
+       --miss must go", and a miss without its row
+
+
 Open items
 ----------
 
-These items remain open in release 1.4. Each names the run or section that
+These items remain open in release 1.5. Each names the run or section that
 holds its figures.
 
 Clock gating of A0, A1 and B0
@@ -1279,6 +1331,40 @@ path from ``zone_fields[1]`` to the overflow flag, whose gate hangs on the
 tapped ``clknet_leaf_66_clk_core``. B0's worst is +0.099 ns (runs
 eco1-layout and eco1-signoff).
 
+ECO 1's register reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+``eco1_limit_reset`` is a listed miss. A ``ZONE_LIMIT`` write cut by
+``rst_reg_n`` lands once the pin falls after the first core edge from the
+registration of ``reg_req``, where the specification takes the request two
+to three core cycles after it (9 of 12 trials in that window on the RTL, 10
+of 12 on the final netlist). Every revision's register port behaves so. The
+two ways to close it are given in section ECO 1 of B0 (run handoff-views).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The shift-mode timing views keep the functional inputs' setup and hold
+arcs, and their minimum periods equal the functional ones, because a scan
+flop's data checks stand whatever its scan enable. ``scan_en`` has no arc in
+any view. Against sign-off's timer the early clock to output of
+``scan_out[14]`` on B0 and ECO 1 at the slow corner is 7.5 ps later in the
+view, which is optimistic for hold at the chip, while the view check judges
+each view only against the timer that wrote it and only at bit 0 of each
+bus, with no check of the clock tree, period, pulse width or reset arcs.
+
+The antenna figures count a gate from the pin's layer and diffusion from the
+net's top layer, and each layer's metal is the whole net's on that layer, so
+they err towards a violation. The cumulative ratios that the layout tool
+writes are kept and are not checked. The abstract's antenna script walks the
+wires with an odb iterator that the installed OpenROAD's Tcl lacks, so it
+runs in the layout tool alone (Tools, section Hand-off views).
+
+The power of each corner comes from sign-off's power and IR checks run at
+that corner, with the typical run's activity, since the workload is
+simulated without delays, so glitches are counted at no corner. Sign-off
+itself judges the typical corner only (run power-corners).
+
 Current density
 ~~~~~~~~~~~~~~~
 
@@ -1293,38 +1379,6 @@ The report's bound with every net rising once a core cycle, which covers
 shift mode, reads 0.23 at worst (run release-1.4). Dynamic drop, crosstalk
 and the density rules that need the chip's fill are not analysed
 (Riverside-DLMAP integration, section Not analysed).
-
-Abstract antenna figures
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-``make abstract_antenna_check`` runs ``checks/abstract_antenna.py`` on the
-LEF view of each revision. It works every figure of the Riverside-DLMAP
-integration notes, section Antenna figures, again from the final DEF's
-components, nets and routing and from the cell and SRAM LEFs, and fails on a
-signal pin missing from the view, a statement missing or left over, a gate or
-diffusion area off by more than the last decimal and a metal area off by
-more than 0.1% or 0.001 um^2, whichever is larger. A missing file or a line
-of the view or of the DEF's routing that it cannot read fails it too. The
-four views agree exactly. ``make antenna_top`` places A0's view in a top
-with one driver and a Metal3 run of 406.9 um into ``desc_data[0]``, joined
-to the driver over a short Metal4 bridge, so that on Metal3 the run sees the
-pin's gate area of 0.1807 um^2 and no diffusion. The chip's check must find
-it over Metal3's cumulative ratio of 200 with the gate area (467.4) and must
-leave the net unchecked without it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Bad input that failed it
-   * - ``checks/abstract_antenna.py``
-     - A0's view with the gate area of ``desc_data[0]`` raised to 0.190700:
-       "desc_data[0]: ANTENNAGATEAREA 0.190700, expected 0.180700", and a
-       missing pin, a missing cut area, a missing file, an unparsed line of
-       the view and of the DEF (``tests/checks``)
-   * - ``make antenna_top``
-     - A0's view with the gate area of ``desc_data[0]`` raised to 10 um^2:
-       no violation with the gate area, so the target fails
 
 Density, fill and size
 ~~~~~~~~~~~~~~~~~~~~~~
