@@ -502,7 +502,11 @@ be asserted asynchronously, and is released through synchronizers inside the
 block, so the chip may drive them from any domain. The minimum low times are
 44.64 ns for ``rst_core_n`` and ``rst_ifft_n`` and 80 ns for ``rst_reg_n``.
 A reset of one domain alone is allowed, and the specification gives its
-outcome. ``rst_core_n`` and ``rst_ifft_n`` both clear the symbol handoff, so
+outcome. A register write cut by ``rst_reg_n`` is performed on every
+revision once the first core clock edge after the register port took
+``reg_req`` has passed, earlier than the specification's two to three core
+cycles, so firmware should read back a register whose write a register port
+reset may have cut. ``rst_core_n`` and ``rst_ifft_n`` both clear the symbol handoff, so
 a copy restarts its tone stream at a zone boundary with ``tone_first`` after
 either.
 
