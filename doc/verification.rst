@@ -1213,13 +1213,18 @@ leave the net unchecked without it.
    :header-rows: 1
 
    * - Check
+     - What it holds
      - Bad input that failed it
    * - ``checks/abstract_antenna.py``
+     - every antenna figure of each LEF view, worked again from the DEF and
+       the LEFs
      - A0's view with the gate area of ``desc_data[0]`` raised to 0.190700:
        "desc_data[0]: ANTENNAGATEAREA 0.190700, expected 0.180700", and a
        missing pin, a missing cut area, a missing file, an unparsed line of
        the view and of the DEF (``tests/checks``)
    * - ``make antenna_top``
+     - the chip's antenna check finds the long run into ``desc_data[0]``
+       with the pin's gate area and leaves it unchecked without it
      - A0's view with the gate area of ``desc_data[0]`` raised to 10 um^2:
        no violation with the gate area, so the target fails
    * - ``checks/timing_view.py``
