@@ -333,3 +333,15 @@ record check compares.
      -
      -
      - ``handoff-views.rst``
+   * - release-1.5
+     - 7b4eefb
+     - clean clone, A0, A1, B0 and ECO 1, release sign-off PASS, both
+       current density checks, make handoff with the antenna, timing view
+       and power views of all four
+     - +0.408 (A0, A1), +0.099 (B0, ECO 1)
+     - 0.00
+     - +0.054 (A0, A1), +0.099 (B0), +0.084 (ECO 1)
+     - 0 (A0), 4 edges (B0)
+     - 0
+     - final DEF equal to release 1.4
+     - ``release-1.5.rst``
