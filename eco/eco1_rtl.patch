@@ -1,3 +1,161 @@
+diff -ruN a/rtl/dlmap.sv b/rtl/dlmap.sv
+--- a/rtl/dlmap.sv
++++ b/rtl/dlmap.sv
+@@ -34,6 +34,8 @@
+   logic rst_zone_sync_n;
+   logic rst_ifft_zone_sync_n;
+   logic rst_reg_sync_n;
++  logic zone_hold_n;
++  logic tone_hold_n;
+   logic zone_abort;
+ 
+   reset_sync u_rst_core (
+@@ -43,17 +45,23 @@
+     .rst_out_n (rst_core_sync_n)
+   );
+ 
+-  reset_sync u_rst_zone (
++  // the IFFT reset reaches the zone sweep, and the core reset the read side,
++  // on an edge of their clocks
++  reset_sync_hold u_rst_zone (
+     .clk       (clk_core),
+-    .rst_in_n  (rst_core_n && rst_ifft_n),
++    .rst_in_n  (rst_core_n),
++    .level_n   (rst_core_n && rst_ifft_n),
+     .scan_mode (scan_mode),
++    .hold_n    (zone_hold_n),
+     .rst_out_n (rst_zone_sync_n)
+   );
+ 
+-  reset_sync u_rst_ifft_zone (
++  reset_sync_hold u_rst_ifft_zone (
+     .clk       (clk_ifft),
+-    .rst_in_n  (rst_ifft_n && rst_core_n),
++    .rst_in_n  (rst_ifft_n),
++    .level_n   (rst_ifft_n && rst_core_n),
+     .scan_mode (scan_mode),
++    .hold_n    (tone_hold_n),
+     .rst_out_n (rst_ifft_zone_sync_n)
+   );
+ 
+@@ -64,7 +72,7 @@
+     .rst_out_n (rst_reg_sync_n)
+   );
+ 
+-  assign zone_abort = !rst_zone_sync_n;
++  assign zone_abort = !zone_hold_n;
+ 
+   // scan chains are stitched in layout
+   assign scan_out = '0;
+@@ -616,6 +624,7 @@
+   read_side u_read_side (
+     .clk             (clk_ifft),
+     .rst_n           (rst_ifft_zone_sync_n),
++    .hold_n          (tone_hold_n),
+     .scan_en         (scan_en),
+     .sym_wr_ptr_gray (sym_wr_ptr_gray),
+     .bank_rdata      (bank_rdata),
+diff -ruN a/rtl/read_side.sv b/rtl/read_side.sv
+--- a/rtl/read_side.sv
++++ b/rtl/read_side.sv
+@@ -3,6 +3,7 @@
+ (
+   input  logic         clk,
+   input  logic         rst_n,
++  input  logic         hold_n,
+   input  logic         scan_en,
+   input  logic [2:0]   sym_wr_ptr_gray,
+   input  logic [127:0] bank_rdata,
+@@ -58,13 +59,14 @@
+   logic [2:0] pending;
+   logic       issue;
+   logic       move;
++  logic       tones_held;
+   logic       guard;
+   tag_t       issue_tag;
+   logic [2:0] tag_valid;
+   logic       clk_issue;
+   logic       clk_bank;
+ 
+-  assign move = tone_valid && tone_ready;
++  assign move = tones_held && tone_ready;
+   assign issue = write_count != issue_symbol && (pending != 3'(SKID_DEPTH) || move);
+   assign guard = subcarrier < 10'(FIRST_USED) || subcarrier > 10'(LAST_USED) || subcarrier == 10'(DC_SUBCARRIER);
+ 
+@@ -269,7 +271,11 @@
+   end
+ 
+   assign head = skid[skid_read];
+-  assign tone_valid = skid_count != '0;
++  assign tones_held = skid_count != '0;
++
++  // the stream stops on a clock edge when the core reset arrives, one edge
++  // before the read side clears, so no tone is offered half cleared
++  assign tone_valid = tones_held && hold_n;
+   assign tone_data = head.data;
+   assign tone_first = head.first;
+   assign tone_last = head.last;
+diff -ruN a/rtl/reg_if.sv b/rtl/reg_if.sv
+--- a/rtl/reg_if.sv
++++ b/rtl/reg_if.sv
+@@ -24,6 +24,8 @@
+   logic        request_seen;
+   logic        acknowledge_level;
+   logic        acknowledge_sync;
++  logic        acknowledge_held;
++  logic        answer_hold_n;
+   logic        both_resets_n;
+   logic        rst_answer_n;
+   logic        start;
+@@ -39,7 +41,7 @@
+ 
+   // register side
+   assign start = reg_req & ~request_level & ~reg_ack;
+-  assign finish = request_level & acknowledge_sync;
++  assign finish = request_level & acknowledge_held;
+ 
+   clock_gate u_gate_request (
+     .clk         (clk_reg),
+@@ -62,7 +64,7 @@
+   // dropped its level, so a new request never meets the old acknowledge
+   clock_gate u_gate_ack (
+     .clk         (clk_reg),
+-    .enable      (finish | (reg_ack & !reg_req & !acknowledge_sync) | !rst_reg_n),
++    .enable      (finish | (reg_ack & !reg_req & !acknowledge_held) | !rst_reg_n),
+     .test_enable (scan_en),
+     .gated_clk   (clk_ack)
+   );
+@@ -72,7 +74,7 @@
+       reg_ack <= 1'b0;
+     end else if (finish) begin
+       reg_ack <= 1'b1;
+-    end else if (!reg_req && !acknowledge_sync) begin
++    end else if (!reg_req && !acknowledge_held) begin
+       reg_ack <= 1'b0;
+     end
+   end
+@@ -113,13 +115,19 @@
+   // the reset undoes before the host has seen its ack is taken again
+   assign both_resets_n = rst_reg_n & rst_core_n;
+ 
+-  reset_sync u_reset_answer (
++  // the core reset reaches the register side on a register edge: the
++  // acknowledge is held first and its synchronizer cleared one edge later
++  reset_sync_hold u_reset_answer (
+     .clk       (clk_reg),
+-    .rst_in_n  (both_resets_n),
++    .rst_in_n  (rst_reg_n),
++    .level_n   (both_resets_n),
+     .scan_mode (scan_mode),
++    .hold_n    (answer_hold_n),
+     .rst_out_n (rst_answer_n)
+   );
+ 
++  assign acknowledge_held = acknowledge_sync & answer_hold_n;
++
+   sync_bits #(.WIDTH(1)) u_sync_acknowledge (
+     .clk   (clk_reg),
+     .rst_n (rst_answer_n),
 diff -ruN a/rtl/regs.sv b/rtl/regs.sv
 --- a/rtl/regs.sv
 +++ b/rtl/regs.sv
@@ -92,3 +250,45 @@ diff -ruN a/rtl/regs.sv b/rtl/regs.sv
        default:                read_value = '0;
      endcase
    end
+diff -ruN a/rtl/reset_sync_hold.sv b/rtl/reset_sync_hold.sv
+--- a/rtl/reset_sync_hold.sv
++++ b/rtl/reset_sync_hold.sv
+@@ -0,0 +1,38 @@
++module reset_sync_hold (
++  input  logic clk,
++  input  logic rst_in_n,
++  input  logic level_n,
++  input  logic scan_mode,
++  output logic hold_n,
++  output logic rst_out_n
++);
++
++  logic stage_meta;
++  logic stage_sync;
++  logic stage_clear;
++  logic clear_n;
++
++  // only the domain's own reset clears these at once; the other reset is
++  // taken as a level, so it reaches this domain on a clock edge
++  always_ff @(posedge clk or negedge rst_in_n) begin
++    if (!rst_in_n) begin
++      stage_meta <= 1'b0;
++      stage_sync <= 1'b0;
++      stage_clear <= 1'b0;
++    end else begin
++      stage_meta <= level_n;
++      stage_sync <= stage_meta;
++      stage_clear <= stage_sync;
++    end
++  end
++
++  // destinations hold from the second stage and the cleared logic follows
++  // one edge later, so nothing it drives changes before they hold. both
++  // leave reset on the second stage, as the other synchronizers do.
++  assign hold_n = stage_sync;
++  assign clear_n = stage_sync | stage_clear;
++
++  // shift mode hands the pin level straight to the flops
++  assign rst_out_n = scan_mode ? level_n : clear_n;
++
++endmodule

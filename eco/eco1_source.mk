@@ -13,4 +13,7 @@ $(ECO1)/design.json: $(BUILD)/stamps/eco1_source.sum
 	done
 	if [ -f $(ECO1)/src/model/gen_cases_eco1.py ]; then python3 $(ECO1)/src/model/gen_cases_eco1.py --out $(ECO1)/src/tests/cases; fi
 	python3 eco/a1_design.py $(A1)/src/design.json $(ECO1)/src $(A1_FOLDERS) > $@.new
+	# the held reset synchronizer of ECO 1 is a source file of its own, read ahead of the top
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); top = d["files"].pop(); \
+	  d["files"] += [sys.argv[2], top]; json.dump(d, open(sys.argv[1], "w"), indent=2)' $@.new $(ECO1)/src/rtl/reset_sync_hold.sv
 	mv $@.new $@
