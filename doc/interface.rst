@@ -210,7 +210,10 @@ Tone stream
 A tone moves in every ``clk_ifft`` cycle in which ``tone_valid`` and
 ``tone_ready`` are both 1. Once ``tone_valid`` is 1 it stays 1, with
 ``tone_data``, ``tone_first`` and ``tone_last`` stable, until the tone moves,
-except at a reset. A zone is 4,096 tones: symbol 0 subcarriers 0 to 1,023,
+except at a reset. ``tone_valid`` falls at once with ``rst_ifft_n``, and with
+``rst_core_n`` in A0, A1 and B0. In ECO 1 it falls after the second rising
+``clk_ifft`` edge after ``rst_core_n`` falls, and a tone taken at the first
+two edges is whole. A zone is 4,096 tones: symbol 0 subcarriers 0 to 1,023,
 then symbols 1, 2 and 3. The block sends the zone's tones as fast as
 ``tone_ready`` allows, and may pause between symbols while the core is still
 writing the next one.
@@ -237,8 +240,12 @@ The outcome of an access that a reset interrupts is given in the
 specification (Riverside-DLMAP specification, section Resets). In short, an
 access is never performed twice. After ``rst_core_n`` a write whose
 ``reg_ack`` had risen before the pin fell is undone, and any other access is
-performed once after the core leaves reset. After ``rst_reg_n`` an access
-is performed only if the core had taken it, and no ``reg_ack`` follows.
+performed once after the core leaves reset. In ECO 1 ``reg_ack`` can also
+rise in the two ``clk_reg`` cycles after the core reset reaches the register
+side, for an access that the core performed before it, and a write so
+acknowledged is undone as well. After ``rst_reg_n`` an access is performed
+if the core had caught its request level, at the first core edge after the
+register side raised it, and no ``reg_ack`` follows.
 
 Registers
 ---------

@@ -607,24 +607,66 @@ symbol handoff belongs to both.
      - 4 ``clk_reg`` periods (80 ns)
 
 The minimum covers the slowest clock that each reset's synchronizers and
-cleared logic need. The synchronized core reset also clears the register
-side's acknowledge synchronizer, which it reaches through the core reset
-tree. That clear is asserted asynchronously and needs no ``clk_reg`` edge,
-and the acknowledge synchronizer then releases in its own domain, so
-``rst_core_n`` needs no ``clk_reg`` period in its minimum. Releases are
-synchronous in every domain, so a domain leaves reset 2 to 3 of its own
-cycles after the pin rises.
+cleared logic need. Releases are synchronous in every domain, so a domain
+leaves reset 2 to 3 of its own cycles after the pin rises, in every
+revision.
+
+Where a reset reaches a domain that it does not clear, it arrives in one of
+two ways. In A0, A1 and B0 the synchronized reset of the zone sweep, of the
+read side and of the register side's acknowledge synchronizer is cleared at
+once by the pin, so that logic changes at any time relative to the clock of
+the logic that reads it. These are the reset-domain crossings listed as
+errata in the integration notes (Riverside-DLMAP integration notes, section
+Errata of the released revisions). In ECO 1 the other domain's reset is
+taken as a level by a three-stage synchronizer that only the domain's own
+reset clears. Its second stage holds the logic that reads across the reset
+and its third clears the logic behind it, so both change on a clock edge of
+their own domain. The table gives the edges, counted from the first rising
+edge of the clock named after the pin falls. A pin that falls within the
+setup and hold window of an edge may be taken one edge later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Held at the second edge (ECO 1)
+     - Cleared after the third edge (ECO 1)
+     - Clock
+   * - ``rst_ifft_n``
+     - the encoder frees the coded buffer being swept
+     - coded reader, lanes, crossbar queues, ``sym_wr_ptr``
+     - ``clk_core``
+   * - ``rst_core_n``
+     - ``tone_valid`` falls
+     - read side, ``sym_rd_ptr``
+     - ``clk_ifft``
+   * - ``rst_core_n``
+     - the register side ignores the returning acknowledge
+     - acknowledge synchronizer
+     - ``clk_reg``
+
+The register side takes the core's synchronized reset, which stays low for
+the pin's low time and 2 to 3 core cycles more, at least 60 ns at the
+minimum length, so at least two ``clk_reg`` edges see it. Releases in ECO 1
+come on the second stage, as in B0, so every domain leaves reset on the same
+edge in both.
 
 Outcome of a transfer that a reset interrupts:
 
 * ``rst_core_n`` alone: frames in the message and coded buffers are lost.
-  The zone being sent stops at once (``tone_valid`` falls and no
-  ``tone_last`` follows), and the next tone stream starts with ``tone_first``
-  at the next zone. Every register returns to its reset value.
-  ``desc_ready`` is low for the length of the reset.
+  In A0, A1 and B0 the zone being sent stops at once, and ``tone_valid``
+  falls with the pin. In ECO 1 ``tone_valid`` falls after the second rising
+  ``clk_ifft`` edge, so the IFFT can take a tone at the first two edges, and
+  each tone it takes is a whole tone of the zone in progress, in order. In
+  both, no ``tone_last`` follows, and the next tone stream starts with
+  ``tone_first`` at the next zone. Every register returns to its reset
+  value. ``desc_ready`` is low for the length of the reset.
 * ``rst_ifft_n`` alone: the tone stream stops at once. In the core the zone
   being swept is abandoned and its coded buffer freed, so that frame is lost.
-  Message buffers, the encoder and the registers keep their state, with two
+  In ECO 1 the sweep runs on to the third rising ``clk_core`` edge, so a zone
+  whose sweep ends by that edge is counted and loads its figures, and a
+  coded buffer that the sweep takes by then is freed as well. Message
+  buffers, the encoder and the registers keep their state, with two
   exceptions. ``HANDOFF_MAX`` reads 0, because the crossbar that holds it is
   reset, and ``STATUS.sweeping`` falls. ``ZONE_CYCLES``,
   ``ZONE_TOTAL_CYCLES``, ``ZONE_INFO`` and ``ZONE_COUNT`` keep their values.
@@ -638,7 +680,11 @@ Outcome of a transfer that a reset interrupts:
   ``reg_rdata`` fall to 0 and stay there during the reset, and the port takes
   a new request once it leaves reset.
 
-A register access that a reset interrupts ends as follows.
+The core commits to a register request at the first rising ``clk_core``
+edge that catches its level, which the register side raises at the
+``clk_reg`` edge after ``reg_req`` rises. The core performs the access two
+core edges later and raises its acknowledge one edge after that. A register
+access that a reset interrupts ends as follows.
 
 .. list-table::
    :header-rows: 1
@@ -651,24 +697,38 @@ A register access that a reset interrupts ends as follows.
      - A write is undone, the register reads its reset value. A read has
        returned the old value.
    * - ``rst_core_n``
-     - ``reg_ack`` still 0
+     - ``reg_ack`` still 0, A0, A1 and B0
      - The request stays up, and the core performs the access exactly once
        after it leaves reset, on the reset values. A performance before the
        reset is undone by it. ``reg_ack`` then rises as usual.
+   * - ``rst_core_n``
+     - ``reg_ack`` still 0, ECO 1, the core's acknowledge already raised
+       and taken by the register side by its second edge
+     - ``reg_ack`` rises. A read returns the register's value at the core
+       edge that performed it. A write is undone by the reset, so the
+       register reads its reset value.
+   * - ``rst_core_n``
+     - ``reg_ack`` still 0, ECO 1, any other
+     - As in A0, A1 and B0.
    * - ``rst_reg_n``
-     - the core has taken the request
-     - The write lands. No ``reg_ack`` follows, and the read data are lost.
+     - the core has caught the request level
+     - The access is performed. No ``reg_ack`` follows, and the read data are
+       lost.
    * - ``rst_reg_n``
-     - the core has not yet taken the request
+     - the core has not caught the request level
      - Nothing is performed.
 
-The core takes a request two to three core cycles after ``reg_req`` is
-registered in the register domain. An access is never performed twice.
+A ``rst_reg_n`` that falls within the setup and hold window of the core
+edge that would catch the level may go either way. The request fields have
+no reset, so an access that the core has caught is performed as it was
+asked. An access is never performed twice.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``desc_ready`` and ``tone_valid`` are low, and ``reg_ack`` does not rise. In
-``shift`` mode (``scan_mode = 1``) the synchronizers are bypassed and the
-reset pins drive the flops directly.
+ECO 1 the read side and the register side reach reset on the edges in the
+table above, and until then they are not in reset. In ``shift`` mode
+(``scan_mode = 1``) the synchronizers are bypassed and the reset pins drive
+the flops directly.
 
 Clock-domain crossings
 ----------------------
@@ -711,7 +771,8 @@ Clock-domain crossings
    * - core
      - register
      - synchronized core reset, to clear the acknowledge synchronizer
-     - reset synchronizer
+     - reset synchronizer (A0, A1, B0), level into a three-stage
+       synchronizer (ECO 1)
    * - core
      - IFFT
      - bank contents
