@@ -39,6 +39,7 @@ foreach sync {u_rst_core u_rst_zone u_rst_ifft_zone u_rst_reg} {
     # bypass mux: the first cell past the synchronizer's buffers that has a select
     set net [get_nets -of_objects $output]
     set mux ""
+    set gate ""
     while {$mux eq ""} {
         routed $net
         set next ""
@@ -47,9 +48,17 @@ foreach sync {u_rst_core u_rst_zone u_rst_ifft_zone u_rst_reg} {
             if {[pin_named $cell S] ne "" && [get_property $pin lib_pin_name] in {A0 A1}} {
                 set mux $cell
                 set sync_input [get_property $pin lib_pin_name]
+            } elseif {[string match *eco1_clear_gate [get_full_name $cell]]} {
+                # ECO 1 takes the clear from the second and third stages through one OR gate, beside which
+                # the second stage's old buffers may be left without loads
+                set gate $cell
             } elseif {[passes_through $cell]} {
                 set next $cell
             }
+        }
+        if {$mux eq "" && $gate ne ""} {
+            set next $gate
+            set gate ""
         }
         if {$mux eq "" && $next eq ""} {
             error "reset tree: no scan bypass after [get_full_name $stage]"

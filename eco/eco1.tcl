@@ -500,66 +500,80 @@ set metal2 [[ord::get_db_tech] findLayer Metal2]
 set track_x [[$block findTrackGrid $metal2] getGridX]
 set track_origin [lindex $track_x 0]
 set track_pitch [expr {[lindex $track_x 1] - [lindex $track_x 0]}]
-set reach [expr {300 * $units}]
-lassign [list [expr {$patch_x - $reach}] [expr {$patch_y - $reach}] [expr {$patch_x + $reach}] [expr {$patch_y + $reach}]] r0 s0 r1 s1
+set track_reach [expr {300 * $units}]
 set taken {}
 set metal1 {}
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set row_base [tcl::mathfunc::min {*}[dict keys $row_orient]]
 set shape [odb::dbShape]
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || $net in $touched} continue
-    set box [$wire getBBox]
-    if {[$box xMax] < $r0 || [$box xMin] > $r1 || [$box yMax] < $s0 || [$box yMin] > $s1} continue
-    set itr [odb::dbWireShapeItr]
-    $itr begin $wire
-    while {[$itr next $shape]} {
-        if {[$shape isVia]} {
-            set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-            if {$via eq "NULL"} continue
-            set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-        } else {
-            set layers [list [[$shape getTechLayer] getName]]
-        }
-        if {"Metal1" in $layers} {
-            set row [expr {int(floor(([$shape yMin] - $row_base) / double($row_height)))}]
-            for {} {$row_base + $row * $row_height < [$shape yMax]} {incr row} {
-                dict lappend metal1 $row [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            }
-        }
-        if {"Metal2" ni $layers} continue
-        # a via pad on the next track is too close to another pad, so the next track counts too
-        set first [expr {int(ceil(([$shape xMin] - 400 - $track_origin) / double($track_pitch)))}]
-        set last [expr {int(floor(([$shape xMax] + 400 - $track_origin) / double($track_pitch)))}]
-        for {set track $first} {$track <= $last} {incr track} {
-            dict lappend taken $track [list [$shape yMin] [$shape yMax]]
+
+proc outside {box windows} {
+    foreach window $windows {
+        lassign $window x y
+        if {[$box xMax] >= $x - $::track_reach && [$box xMin] <= $x + $::track_reach &&
+            [$box yMax] >= $y - $::track_reach && [$box yMin] <= $y + $::track_reach} {
+            return 0
         }
     }
+    return 1
 }
 
-# the grid's via stacks down to the rails take Metal2 as well
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} continue
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box xMax] < $r0 || [$box xMin] > $r1 || [$box yMax] < $s0 || [$box yMin] > $s1} continue
-            if {[$box isVia]} {
-                set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+proc take_tracks {windows} {
+    set shape $::shape
+    foreach net [$::block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || $net in $::touched} continue
+        if {[outside [$wire getBBox] $windows]} continue
+        set itr [odb::dbWireShapeItr]
+        $itr begin $wire
+        while {[$itr next $shape]} {
+            if {[$shape isVia]} {
+                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
                 if {$via eq "NULL"} continue
                 set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
             } else {
-                set layers [list [[$box getTechLayer] getName]]
+                set layers [list [[$shape getTechLayer] getName]]
+            }
+            if {"Metal1" in $layers} {
+                set row [expr {int(floor(([$shape yMin] - $::row_base) / double($::row_height)))}]
+                for {} {$::row_base + $row * $::row_height < [$shape yMax]} {incr row} {
+                    dict lappend ::metal1 $row [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                }
             }
             if {"Metal2" ni $layers} continue
-            set first [expr {int(ceil(([$box xMin] - 400 - $track_origin) / double($track_pitch)))}]
-            set last [expr {int(floor(([$box xMax] + 400 - $track_origin) / double($track_pitch)))}]
+            # a via pad on the next track is too close to another pad, so the next track counts too
+            set first [expr {int(ceil(([$shape xMin] - 400 - $::track_origin) / double($::track_pitch)))}]
+            set last [expr {int(floor(([$shape xMax] + 400 - $::track_origin) / double($::track_pitch)))}]
             for {set track $first} {$track <= $last} {incr track} {
-                dict lappend taken $track [list [$box yMin] [$box yMax]]
+                dict lappend ::taken $track [list [$shape yMin] [$shape yMax]]
+            }
+        }
+    }
+
+    # the grid's via stacks down to the rails take Metal2 as well
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[outside $box $windows]} continue
+                if {[$box isVia]} {
+                    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                    if {$via eq "NULL"} continue
+                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                } else {
+                    set layers [list [[$box getTechLayer] getName]]
+                }
+                if {"Metal2" ni $layers} continue
+                set first [expr {int(ceil(([$box xMin] - 400 - $::track_origin) / double($::track_pitch)))}]
+                set last [expr {int(floor(([$box xMax] + 400 - $::track_origin) / double($::track_pitch)))}]
+                for {set track $first} {$track <= $last} {incr track} {
+                    dict lappend ::taken $track [list [$box yMin] [$box yMax]]
+                }
             }
         }
     }
 }
+take_tracks [list [list $patch_x $patch_y]]
 note "free sites: [dict size $taken] Metal2 tracks near the patch carry other nets' wires or vias"
 
 # signal pins of each master on Metal1, as boxes in the cell
@@ -584,6 +598,7 @@ proc pin_boxes {master} {
     return $pins
 }
 set pin_cache {}
+set body_clear 0
 
 # every pin has a Metal2 track over it that no other net takes across the pin
 proc reachable {master x y orient} {
@@ -591,6 +606,26 @@ proc reachable {master x y orient} {
     set row [expr {int(round(($y - $::row_base) / double($::row_height)))}]
     set near [expr {[dict exists $::metal1 $row] ? [dict get $::metal1 $row] : {}}]
     set gap 200
+    if {$::body_clear} {
+        set right [expr {$x + [$master getWidth]}]
+        foreach other $near {
+            lassign $other m0 n0 m1 n1
+            if {$m0 < $right + $gap && $m1 > $x - $gap && $n0 < $y + $height && $n1 > $y} {
+                return 0
+            }
+        }
+        set first [expr {int(ceil(($x - $::track_origin) / double($::track_pitch)))}]
+        set last [expr {int(floor(($right - $::track_origin) / double($::track_pitch)))}]
+        for {set track $first} {$track <= $last} {incr track} {
+            if {![dict exists $::taken $track]} continue
+            foreach span [dict get $::taken $track] {
+                lassign $span t0 t1
+                if {$t0 < $y + $height && $t1 > $y} {
+                    return 0
+                }
+            }
+        }
+    }
     foreach boxes [pin_boxes $master] {
         set free 0
         foreach box $boxes {
@@ -846,6 +881,8 @@ foreach gate_name {zone_limit zone_late} port {clk_limit clk_late} levels {1 0} 
     note [format "  %s gate taps %s, driven by %s" $gate_name [$best getName] [plain [[[driver $best] getInst] getName]]]
 }
 
+source [file join [file dirname [info script]] eco1_resets.tcl]
+
 # fill under the new cells goes, and a fill cell only partly covered is replaced on the sites left over
 set removed_fill {}
 set new_fill {}
@@ -902,7 +939,8 @@ proc scan_successor {net} {
     return $found
 }
 
-set new_flops [lmap inst $new_cells { expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+set new_flops [lmap inst $new_cells {
+    expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] && $inst ni $reset_flops ? $inst : [continue]} }]
 set flop_x 0
 set flop_y 0
 foreach inst $new_flops {
@@ -975,7 +1013,8 @@ foreach inst [concat $new_cells $new_fill] {
     }
 }
 
-# chain listing: every chain walked from its first flop, one of them 17 flops longer
+# chain listing: every chain walked from its first flop, one of them 17 flops longer and three of them one
+# longer for the reset stages
 proc next_in_chain {inst} {
     set nets [list [pin_net $inst Q]]
     for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
@@ -1019,17 +1058,24 @@ foreach line $listing {
         }
         incr count
     }
+
+    # a third reset stage may follow the last flop of B0's chain
+    while {[set more [next_in_chain $inst]] ne "NULL"} {
+        set inst $more
+        set last [$inst getName]
+        incr count
+    }
     if {$count != $length} {
-        if {$count != $length + [llength $chain_order] || $grown} {
+        if {$count < $length} {
             error "eco: chain $number has $count flops, $length in B0"
         }
-        set grown 1
+        incr grown [expr {$count - $length}]
         note "scan: chain $number grows from $length to $count flops"
     }
     lappend chains_out "chain $number $clock $count $first $last"
 }
-if {!$grown} {
-    error "eco: no chain took the new flops"
+if {$grown != [llength $chain_order] + [llength $reset_flops]} {
+    error "eco: the chains grow by $grown flops, [llength $chain_order] + [llength $reset_flops] were added"
 }
 set channel [open $::env(DLMAP_CHAINS_OUT) w]
 puts $channel [join $chains_out \n]
@@ -1121,11 +1167,14 @@ foreach corner {slow fast} {
     }
 }
 note "new clock sinks, slow corner (ns): late, early"
-foreach inst $new_flops {
+foreach inst [concat $new_flops $reset_flops] {
     set pin [get_pins "[$inst getName]/CLK"]
     note [format "  %-40s %7.3f %7.3f" [plain [$inst getName]] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }
-lassign [clock_window [lmap inst $new_flops { get_pins "[$inst getName]/CLK" }]] new_earliest new_latest
+# the third reset stages share their second stage's leaf, so only the core's is held to the window
+set core_sinks [lmap inst [concat $new_flops $reset_flops] {
+    expr {[string match u_rst_ifft_zone.* [$inst getName]] || [string match u_reg_if.* [$inst getName]] ? [continue] : $inst} }]
+lassign [clock_window [lmap inst $core_sinks { get_pins "[$inst getName]/CLK" }]] new_earliest new_latest
 lassign [clock_window $clock_pins] earliest latest
 note [format "clk_core sinks, slow corner: B0 %.3f to %.3f ns, ECO 1 %.3f to %.3f ns, new sinks %.3f to %.3f ns" \
     $b0_earliest $b0_latest $earliest $latest $new_earliest $new_latest]
@@ -1144,7 +1193,7 @@ foreach net [dict values $tap] {
     }
 }
 note "worst paths through the patch, func mode (ns): setup slow, hold fast"
-foreach inst $new_flops {
+foreach inst [concat $new_flops $reset_flops] {
     foreach pin {D Q} {
         set pins [get_pins "[$inst getName]/$pin"]
         note [format "  %-44s %7.3f %7.3f" "[plain [$inst getName]]/$pin" [worst_slack slow max -through $pins] \
