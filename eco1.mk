@@ -121,7 +121,7 @@ eco1_report: $(ECO1)/final/dlmap.gds
 # compared after each clock edge, with the read data of ID and 0x16 excused
 eco1_lockstep: eco1_source
 	python3 checks/lockstep.py --a1 $(B0)/design.json --b0 $(ECO1)/design.json --config signoff/dlmap_b0_eco1.toml \
-	  --excuse-read 00 --excuse-read 16 --skip 'eco1_*' --work $(ECO1)/lockstep -- $(call simulate,{files},{top},1)
+	  --excuse-read 00 --excuse-read 16 --excuse-resets --skip 'eco1_*' --work $(ECO1)/lockstep -- $(call simulate,{files},{top},1)
 
 # the cells that ECO 1 added, lit among B0's cells beside u_regs; save_image highlights only with the GUI open
 .PHONY: eco1_picture

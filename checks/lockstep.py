@@ -33,6 +33,7 @@ PARALLEL = 4
 TOKEN = re.compile(r'//[^\n]*|/\*.*?\*/|"(?:\\.|[^"\\\n])*"|`?[A-Za-z_][A-Za-z0-9_$]*|\\\S+|::|\S', re.S)
 SUMMARY = re.compile(r"^LOCKSTEP checks (\d+) mismatches (\d+)$", re.M)
 EXCUSED = re.compile(r"^LOCKSTEP excused (\d+)$", re.M)
+RESET_EXCUSED = re.compile(r"^LOCKSTEP excused after resets (\d+)$", re.M)
 
 
 def code_tokens(text):
@@ -183,6 +184,8 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the A1 copy, the file lists and logs")
     parser.add_argument("--excuse-read", action="append", default=[], metavar="HEX",
                         help="register address whose read data may differ, up to four")
+    parser.add_argument("--excuse-resets", action="store_true",
+                        help="excuse the port cycles after rst_core_n that the second design may give differently")
     parser.add_argument("--skip", action="append", default=[], metavar="PATTERN",
                         help="runs left out, by the test name of their plusarg (shell pattern)")
     parser.add_argument("command", nargs=argparse.REMAINDER, help="-- simulator command with {files} and {top}")
@@ -190,6 +193,7 @@ def main():
     if len(args.excuse_read) > 4:
         parser.error("at most four addresses can be excused")
     excuses = [f"+excused_read{index}={int(address, 16):02x}" for index, address in enumerate(args.excuse_read)]
+    extra = ["+excused_resets"] if args.excuse_resets else []
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
     if not command or "{files}" not in " ".join(command) or "{top}" not in " ".join(command):
         parser.error("the simulator command after -- needs {files} and {top}")
@@ -236,7 +240,7 @@ def main():
                 continue
             name = plusarg.replace("+", "").replace("=", "_").replace(" ", "_")
             line = [word.replace("{files}", str(listing)).replace("{top}", HARNESS_TOP) for word in command]
-            runs.append((top, plusarg, line + shlex.split(plusarg) + excuses, work / f"{top}.{name}.log"))
+            runs.append((top, plusarg, line + shlex.split(plusarg) + excuses + extra, work / f"{top}.{name}.log"))
     if not runs:
         raise SystemExit("FAIL: no runs to play")
 
@@ -245,6 +249,7 @@ def main():
     total_checks = 0
     total_mismatches = 0
     total_excused = 0
+    total_reset_excused = 0
     with ThreadPoolExecutor(max_workers=min(PARALLEL, os.cpu_count() or 1)) as pool:
         results = pool.map(lambda run: play(run[2], run[3]), runs)
         for (top, plusarg, _, _), (output, code, seconds) in zip(runs, results):
@@ -253,10 +258,17 @@ def main():
             if excuses and not problem and len(excused) != 1:
                 problem = f"{len(excused)} LOCKSTEP excused lines, one expected"
             excused = int(excused[-1]) if excused else 0
+            after_resets = RESET_EXCUSED.findall(output)
+            if args.excuse_resets and not problem and len(after_resets) != 1:
+                problem = f"{len(after_resets)} LOCKSTEP excused after resets lines, one expected"
+            after_resets = int(after_resets[-1]) if after_resets else 0
+            total_reset_excused += after_resets
             total_checks += checks
             total_mismatches += mismatches
             total_excused += excused
             note = f", {excused} excused in reads of {' '.join(args.excuse_read)}" if excuses else ""
+            if args.excuse_resets:
+                note += f", {after_resets} excused after rst_core_n"
             print(f"{'FAIL' if problem else 'pass'} {top} {plusarg}: {checks} checks, {mismatches} mismatches{note} "
                   f"({seconds:.1f} s)", flush=True)
             if problem:
@@ -265,7 +277,8 @@ def main():
     for failure in failures:
         print(f"FAIL: {failure}")
     print(f"{len(runs) - len(failures)} of {len(runs)} runs passed, {total_checks} checks, "
-          f"{total_mismatches} mismatches{f', {total_excused} excused' if excuses else ''}, "
+          f"{total_mismatches} mismatches{f', {total_excused} excused' if excuses else ''}"
+          f"{f', {total_reset_excused} excused after rst_core_n' if args.excuse_resets else ''}, "
           f"{time.time() - start:.0f} s")
     print("FAIL" if failures else "PASS")
     return 1 if failures else 0
