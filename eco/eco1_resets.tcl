@@ -96,6 +96,36 @@ proc reset_source {root count name near} {
     return $output
 }
 
+# the second stage's clock leaf, or the nearest leaf of the same clock with room for one more sink
+proc clock_leaf {sync} {
+    set net [pin_net $sync CLK]
+    if {[llength [loads $net]] < $::fanout_limit} {
+        return $net
+    }
+    if {![regexp {^clknet_leaf_\d+_(\w+)$} [$net getName] -> clock]} {
+        error "eco: [plain [$sync getName]] is clocked by [$net getName], not a leaf of the tree"
+    }
+    lassign [center $sync] x y
+    set best NULL
+    set best_distance inf
+    foreach candidate [$::block getNets] {
+        if {![string match "clknet_leaf_*_$clock" [$candidate getName]]} continue
+        if {[llength [loads $candidate]] >= $::fanout_limit} continue
+        set drive [driver $candidate]
+        if {$drive eq "NULL"} continue
+        lassign [center [$drive getInst]] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance < $best_distance} {
+            set best $candidate
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        error "eco: no leaf of $clock with room for a sink"
+    }
+    return $best
+}
+
 set reset_cells {}
 set reset_flops {}
 set reset_growth {}
@@ -132,7 +162,9 @@ foreach {prefix own_net own_name} [list u_rst_zone $core_pin_net zone u_rst_ifft
     set ends [buffered_ends $sync_q]
     set clear [reset_cell "$prefix.stage_clear\$_DFF_PN0_" [[$sync getMaster] getName]]
     lappend reset_flops $clear
-    [$clear findITerm CLK] connect [pin_net $sync CLK]
+    set leaf [clock_leaf $sync]
+    lappend touched $leaf
+    [$clear findITerm CLK] connect $leaf
     [$clear findITerm D] connect $sync_q
     [$clear findITerm SCD] connect $sync_q
     [$clear findITerm SCE] connect [pin_net $sync SCE]
@@ -163,7 +195,7 @@ foreach {prefix own_net own_name} [list u_rst_zone $core_pin_net zone u_rst_ifft
     dict set reset_growth $own_name [plain [$sync getName]]
     dict set reset_stage $own_name $sync_q
     note "reset: $prefix takes [plain [$level getName]] as a level, cleared by [plain [$own getName]],\
-        [expr {[llength $ends] - 1}] loads of its second stage moved to the third"
+        third stage on [$leaf getName], [expr {[llength $ends] - 1}] loads of its second stage moved to the third"
 }
 
 # zone sweep: the encoder's coded buffer states read the abort from the second stage. their pins on the
