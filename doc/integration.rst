@@ -504,15 +504,71 @@ block, so the chip may drive them from any domain. The minimum low times are
 A reset of one domain alone is allowed, and the specification gives its
 outcome. A register write cut by ``rst_reg_n`` is performed on every
 revision once the first core clock edge after the register port took
-``reg_req`` has passed, earlier than the specification's two to three core
-cycles, so firmware should read back a register whose write a register port
-reset may have cut. ``rst_core_n`` and ``rst_ifft_n`` both clear the symbol handoff, so
+``reg_req`` has caught the request, and then no ``reg_ack`` follows, so
+firmware should read back a register whose write a register port reset may
+have cut. ``rst_core_n`` and ``rst_ifft_n`` both clear the symbol handoff, so
 a copy restarts its tone stream at a zone boundary with ``tone_first`` after
 either.
+
+In ECO 1 a reset reaches the domains that it does not clear on their own
+clock edges. ``tone_valid`` falls after the second rising ``clk_ifft`` edge
+after ``rst_core_n`` falls, so the IFFT can take up to two more whole tones
+of the zone in progress, and ``reg_ack`` can rise in the first two
+``clk_reg`` cycles after the core reset reaches the register side, for an
+access that the core had performed, which the reset then undoes for a write.
 
 In shift mode (``scan_mode = 1``) the synchronizers are bypassed and the
 reset pins drive the flops directly. The chip must hold all three reset pins
 high while it shifts.
+
+Errata of the released revisions
+--------------------------------
+
+In A0, A1 and B0 the synchronizers that carry one domain's reset into
+another assert their outputs at once with the pin, so the cleared logic
+changes between the clock edges of the logic that reads it. Each hazard
+below needs the reset pin to fall within the setup and hold window of one
+clock edge, about 0.2 ns in every period, and ECO 1 removes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Window
+     - What can be seen
+     - What the chip or firmware does
+   * - ``rst_ifft_n``
+     - the ``clk_core`` edge at which the zone sweep ends, takes a coded
+       buffer or releases one
+     - ``ZONE_TOTAL_CYCLES``, ``ZONE_CYCLES``, ``ZONE_COUNT`` and
+       ``ZONE_INFO`` can read a mix of the old value, the new one and 0 bit
+       by bit until the next zone ends. The encoder's state of the coded
+       buffer being taken or released can end at any of its values, so a
+       full frame can be lost or an abandoned one sent again from symbol 0.
+     - Assert ``rst_core_n`` with ``rst_ifft_n`` where a clean restart is
+       needed, or discard the zone figures and the next zone after an IFFT
+       reset alone.
+   * - ``rst_core_n``
+     - the ``clk_reg`` edge at which the register side takes the core's
+       acknowledge
+     - ``reg_ack`` can rise with part of ``reg_rdata`` from the word read
+       and part from the previous access. The request and ``reg_ack`` can
+       also disagree: the request falls without ``reg_ack`` and is taken
+       again after the reset, or ``reg_ack`` rises while the request stays
+       up and the core performs the access once more after it leaves reset.
+     - After a core reset, firmware rewrites the configuration, repeats an
+       access that was under way and ignores the read data of one that
+       completed during the reset.
+   * - ``rst_core_n``
+     - a ``clk_ifft`` edge while ``tone_valid`` is 1
+     - The IFFT can take one tone whose ``tone_data``, ``tone_first`` and
+       ``tone_last`` mix that tone with another of the skid buffer.
+     - Reset the IFFT with the core, or discard the symbol in progress at
+       a core reset.
+
+The block's bank writes are not among them: only the write enable of each
+bank write register has a reset, and address and data hold their value, so
+a write that a reset cuts lands whole or not at all.
 
 Scan
 ----

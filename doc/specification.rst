@@ -2339,9 +2339,11 @@ a zone's total time and a sticky flag, because firmware reads
 from bank backpressure between two reads. The registers are ``ZONE_LIMIT``
 at 0x16 and ``STATUS.zone_late`` in bit 6, and ``ID`` reads 0x01 in bits 7:0
 (Riverside-DLMAP interface, sections Registers and Requests that meet).
-Nothing else changes at the ports in any cycle, so the workload figures stay
-420, 8, 8 and 448 and every B0 limit stands, the power goal of 15.0 mW among
-them.
+ECO 1 also takes the other domains' resets onto clock edges (section
+Resets). Apart from these registers and the port cycles after a reset that
+section Resets gives, nothing changes at the ports in any cycle, so the
+workload figures stay 420, 8, 8 and 448 and every B0 limit stands, the power
+goal of 15.0 mW among them.
 
 Because B0's layout is closed, the change is made as an ECO on B0's routed
 database of release 1.2 rather than by running the flow again. New cells go
@@ -2475,6 +2477,68 @@ start cell in place: it may swap a start cell for a master of the same
 footprint, and it may size the new cells or add buffers in free sites. The
 spare cells stay unused, for a metal-only fix after tapeout.
 
+Reset stages
+~~~~~~~~~~~~
+
+The reset change is made on the same database by a second part of the ECO
+script, after the zone limit's cells are placed and its clock taps chosen,
+so that those keep the sites and taps of the first version of ECO 1. It
+works on three synchronizers of B0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronizer
+     - Clock
+     - Level taken by the first stage
+     - Cleared at once by
+     - Second stage holds
+     - Clear of the logic behind
+   * - ``u_rst_zone``
+     - ``clk_core``
+     - ``rst_core_n`` and ``rst_ifft_n``
+     - ``rst_core_n``
+     - the encoder's coded buffer states (``zone_abort``)
+     - coded reader, lanes, crossbar
+   * - ``u_rst_ifft_zone``
+     - ``clk_ifft``
+     - ``rst_ifft_n`` and ``rst_core_n``
+     - ``rst_ifft_n``
+     - ``tone_valid`` at the port
+     - read side
+   * - ``u_reg_if.u_reset_answer``
+     - ``clk_reg``
+     - the synchronized register and core resets
+     - the synchronized register reset
+     - every reader of the returning acknowledge
+     - acknowledge synchronizer
+
+In each, the first stage's data input moves from its tie cell to the net of
+the level, which until then cleared both stages, and both stages are
+cleared instead by the domain's own reset, from the net of its buffer tree
+nearest to them. A third stage follows the second on the second stage's
+clock leaf, or on the nearest leaf of the same clock with a free load where
+that one has 8, and after it in its scan chain. An OR gate of the second and
+third stages drives every load that the second stage drove apart from its
+scan successor: the scan bypass of the reset tree and, for the zone, the
+active-high copy that feeds clock gate enables. The hold comes from the
+second stage: an inverter drives the 5 pins of the encoder's coded buffer
+state logic that read the zone reset, found back from the state registers
+and their clock gate's enable; an AND gate feeds the output buffer of
+``tone_valid``; and an AND gate passes the synchronized acknowledge to its
+4 readers, while the scan chain keeps the ungated output. The holds are not
+bypassed in ``shift`` mode, where they follow the second stages' scan data
+and no port is read. These are 10
+cells: three scan flops, three OR gates, the inverter, two AND gates and a
+buffer for the register reset, whose leaf had no room for three loads.
+
+The lane band is dense, and wires of held nets cross fill on Metal1 and
+Metal2 there, so these cells take only sites with no other net's wire
+over their bodies on either layer. Chains 5, 14 and 15 each grow by one
+flop and chain 4 by the zone limit's 17, and the ECO's chain listing gives
+every chain's length. The ECO's timing report lists the worst setup and
+hold slack through each new flop.
+
 Sign-off of ECO 1
 ~~~~~~~~~~~~~~~~~
 
@@ -2484,7 +2548,8 @@ order, outline and the clock tree. The frozen check counts neither fill,
 which has no signal pin, nor a tapped net's driver, which keeps its place
 and input, and it fails on an exception that matches no change. Its
 exceptions are therefore the cells that the tree gains (the 17 flops, the
-two gates and the two leaf buffers), each group with its reason, and the
+two gates and the two leaf buffers of the zone limit, and the three third
+reset stages), each group with its reason, and the
 removed fill is listed by the ECO and compared with both DEFs by the ECO
 report. Its own goals are no start cell moved, removed or resized, at most
 250 cells added, and at most 190 nets routed again, the patch's new nets

@@ -152,7 +152,7 @@ foreach {prefix own_net own_name} [list u_rst_zone $core_pin_net zone u_rst_ifft
 
     # the other reset, as a level into the first stage
     set level [pin_net $meta RESET_B]
-    lappend touched [pin_net $meta D] [pin_net $sync RESET_B] $level $sync_q [pin_net $sync CLK] [pin_net $sync SCE]
+    lappend touched [pin_net $meta D] [pin_net $sync RESET_B] $level $sync_q [pin_net $sync SCE]
     join_net [$meta findITerm D] $level
     set own [reset_source $own_net 3 "$prefix.eco1_reset" $meta]
     join_net [$meta findITerm RESET_B] $own
