@@ -99,10 +99,10 @@ ci_a0:
 
 ci_a0_checks:
 	$(MAKE) --no-print-directory -j1 floorplan_check spares_check change_points scan_sim clock_tree_check reset_tree_check \
-	  early layout_signoff equivalence
+	  early layout_signoff equivalence reset_crossings_a0
 
 ci_a1:
-	$(MAKE) --no-print-directory -j1 a1 a1_layout_signoff
+	$(MAKE) --no-print-directory -j1 a1 a1_layout_signoff reset_crossings_a1
 
 ci_b0:
 	$(MAKE) --no-print-directory -j1 b0_layout $(B0)/final/dlmap.v
@@ -110,12 +110,12 @@ ci_b0:
 	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci_b0_checks ci_b0_signoff ci_eco1
 
 ci_b0_checks:
-	$(MAKE) --no-print-directory -j1 b0_checks
+	$(MAKE) --no-print-directory -j1 b0_checks reset_crossings_b0
 
 ci_b0_signoff:
 	$(MAKE) --no-print-directory -j1 b0_early b0_layout_signoff b0_gating
 ci_eco1:
-	$(MAKE) --no-print-directory -j1 eco1_checks eco1_report eco1_layout_signoff eco1_gating eco1_current_density
+	$(MAKE) --no-print-directory -j1 eco1_checks eco1_report eco1_layout_signoff eco1_gating eco1_current_density reset_crossings_eco1
 	$(MAKE) --no-print-directory -j1 current_density_probe PROBE_RUN=$(ECO1)/signoff/power \
 	  PROBE_SPEF=$(ECO1)/signoff/layout/parasitics
 
@@ -135,7 +135,7 @@ scan_sim: $(BUILD)/final/dlmap.v
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: gds floorplan_check spares_check change_points scan_sim clock_tree_check reset_tree_check equivalence benches a1 b0 \
-	eco1 eco1_report
+	eco1 eco1_report reset_crossings_check
 	status=0; \
 	$(SIGNOFF) run signoff/dlmap.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dlmap || status=1; \
 	$(SIGNOFF) run signoff/dlmap_a1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dlmap_a1 || status=1; \
