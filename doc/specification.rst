@@ -2552,7 +2552,9 @@ two gates and the two leaf buffers of the zone limit, and the three third
 reset stages), each group with its reason, and the
 removed fill is listed by the ECO and compared with both DEFs by the ECO
 report. Its own goals are no start cell moved, removed or resized, at most
-250 cells added, and at most 190 nets routed again, the patch's new nets
-and the B0 nets whose pins change. The project's own checks run on ECO 1 as
+250 cells added, and at most 230 nets routed again, the new nets and the B0
+nets whose pins change. The zone limit alone routed 181 nets again against a
+cap of 190, and the reset stages add 10 new nets and rewire 25 of B0's, so
+the cap is 230. The project's own checks run on ECO 1 as
 on B0, and its final netlist is proved equal to the changed RTL. A0, A1 and
 B0 stay as released.
