@@ -5,6 +5,7 @@ include test.mk
 include handoff.mk
 include eco/source.mk eco/layout.mk eco/checks.mk
 include drc_full.mk b0.mk eco1.mk current_density.mk power_corners.mk abstract_antenna.mk timing_view.mk reset_crossings.mk
+include reset_runs.mk
 
 RESULTS = $(BUILD)/layout/results/ihp-sg13g2/dlmap/base
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null || ls rtl/*.sv)

@@ -6,9 +6,9 @@ ECO1_PATCHES = $(wildcard eco/eco1_rtl.patch eco/eco1_model.patch eco/eco1_bench
 
 include eco/eco1_source.mk
 
-# every run of the locked testbench and of the extra runs on the ECO 1 RTL
-# runs that fail as signoff/pending lists them, played beside the others and kept out of sign-off's runs
-ECO1_MISSES = --pending signoff/pending --miss dlmap_directed_tb:+test=eco1_limit_reset
+# every run of the locked testbench and of the extra runs on the ECO 1 RTL. runs that fail as signoff/pending lists
+# them are named here with --miss, played beside the others and kept out of sign-off's runs
+ECO1_MISSES = --pending signoff/pending --revision eco1
 
 eco1_benches: eco1_source
 	python3 checks/benches.py --config signoff/dlmap_b0_eco1.toml --work $(ECO1)/benches $(ECO1_MISSES) \
@@ -16,7 +16,7 @@ eco1_benches: eco1_source
 
 # ECO 1's reset runs on a final netlist, zero-delay from a random start state
 ECO1_NETLIST ?= $(ECO1)/final/dlmap.v
-ECO1_FINAL_RUNS ?= eco1_zone_abandon
+ECO1_FINAL_RUNS ?= eco1_zone_abandon,eco1_limit_reset
 
 .PHONY: eco1_benches_final
 eco1_benches_final: eco1_source $(ECO1_NETLIST)

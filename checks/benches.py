@@ -4,6 +4,11 @@
 The simulator command follows '--', with {files} for the file list that this script writes and {top} for the
 bench's top module; a run's plusargs are appended to it. Each run must end with the line BENCH PASS. With
 --netlist, the netlist stands in for the design's RTL, and --bench and --runs pick the runs to play.
+
+A run that fails as a listed miss is named by --miss TOP:+test=NAME and needs a row in the pending file whose key is
+benches_REVISION_NAME, REVISION being the --revision given (a0, a1, b0, eco1). Keys hold no colon, because the
+sign-off command reads colon keys of that file as its own. The miss is still played, and the script fails if it
+passes.
 """
 
 import argparse
@@ -43,23 +48,26 @@ def benches(config_path):
     return found
 
 
-def listed_misses(args, name):
+def listed_misses(args):
     """(top, plusarg) of each --miss, each with its row in the pending file."""
-    if not args.miss:
-        return set()
+    if args.miss and (not args.pending or not args.revision):
+        raise SystemExit("FAIL: --miss needs --pending and --revision")
     if not args.pending:
-        raise SystemExit("FAIL: --miss needs --pending")
+        return set()
     try:
         rows = Path(args.pending).read_text().splitlines()
     except OSError as error:
         raise SystemExit(f"FAIL: pending file {args.pending}: {error}")
     keys = {row.split()[0] for row in rows if row.strip() and not row.startswith("#")}
+    stale = sorted(key for key in keys if key.startswith("benches:"))
+    if stale:
+        raise SystemExit(f"FAIL: {args.pending} names a miss by the old key form {stale[0]}, use benches_REVISION_TEST")
     misses = set()
     for entry in args.miss:
         top, separator, plusarg = entry.partition(":")
         if not separator or not plusarg.startswith("+test="):
             raise SystemExit(f"FAIL: --miss {entry}: expected TOP:+test=NAME")
-        key = f"benches:{name}:{plusarg.removeprefix('+test=')}"
+        key = f"benches_{args.revision}_{plusarg.removeprefix('+test=')}"
         if key not in keys:
             raise SystemExit(f"FAIL: --miss {entry} has no row {key} in {args.pending}")
         misses.add((top, plusarg))
@@ -76,7 +84,9 @@ def main():
     parser.add_argument("--seconds", type=int, default=RUN_SECONDS, help="time limit of one run")
     parser.add_argument("--miss", action="append", default=[],
                         help="TOP:PLUSARG of a run that fails as listed in the pending file, played and kept failing")
-    parser.add_argument("--pending", help="pending file whose benches:NAME:TEST rows list the misses")
+    parser.add_argument("--pending", help="pending file whose benches_REVISION_TEST rows list the misses")
+    parser.add_argument("--revision", choices=("a0", "a1", "b0", "eco1"),
+                        help="revision of the design played, which names its rows in the pending file")
     parser.add_argument("command", nargs=argparse.REMAINDER, help="-- simulator command with {files} and {top}")
     args = parser.parse_args()
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
@@ -91,7 +101,7 @@ def main():
     played = 0
     config = tomllib.loads(Path(args.config).read_text())
     design_files = json.loads(Path(config["design"]).read_text())["files"]
-    misses = listed_misses(args, config.get("name", Path(args.config).stem))
+    misses = listed_misses(args)
     found = set()
     for top, files, plusargs, timescale in benches(args.config):
         if args.bench and top != args.bench:

@@ -925,18 +925,21 @@ zone, so the 448 itself is checked.
        seven eighths of its total before the edge that counts it to eight
        edges after, with ``ZONE_LIMIT`` at 1 and one below the total and the
        flag clear or already set. ``ZONE_COUNT`` decides whether the zone was
-       abandoned, which it must be two edges or more before that edge. An
-       abandoned zone leaves the flag, ``ZONE_TOTAL_CYCLES`` and
-       ``ZONE_LIMIT``, and the next zone sets the flag.
+       abandoned. The sweep runs on to the third edge after the pin, so the
+       zone must be abandoned when the pin falls four edges or more before
+       the counting edge. An abandoned zone leaves the flag,
+       ``ZONE_TOTAL_CYCLES`` and ``ZONE_LIMIT``, and the next zone sets the
+       flag.
    * - ``eco1_limit_reset``
      - directed
      - a ``ZONE_LIMIT`` write with ``rst_reg_n`` at its minimum length
        falling ahead of each rising ``clk_core`` edge from the request to
        past ``reg_ack``, at five register clock phases. The first read
        after the reset returns the new limit exactly when the pin fell after
-       the third rising edge after the ``clk_reg`` edge that registered
-       ``reg_req``, the old one otherwise. No ``reg_ack`` follows a pin that
-       fell ahead of it, and the next write and read work.
+       the commit point, the first rising edge after the ``clk_reg`` edge
+       that registered ``reg_req``, and the old one otherwise. No
+       ``reg_ack`` follows a pin that fell ahead of it, and the next write
+       and read work.
 
 ``make eco1_lockstep`` plays every run but the new ones with the B0 RTL
 beside the ECO 1 RTL and compares all eight outputs after each clock edge,
@@ -978,29 +981,188 @@ zero-delay, from a random two-state start of ``dlmap``. From an unknown
 start the tone stream of the netlist stays unknown after reset, because clock gates whose enables come from flops
 without reset keep their gated clocks unknown.
 
-``eco1_limit_reset`` fails on ECO 1's RTL and on its final netlist alike.
-The write lands whenever ``rst_reg_n`` falls after the first rising
-``clk_core`` edge that follows the registration of ``reg_req`` (2.4 to 7.5
-ns after it in the runs), because from that edge the first synchronizer
-stage holds the request level and the core performs the access two edges
-later whatever the register side does. The specification puts the taking two
-to three core cycles after the registration, so a reset between the first
-and the third edge gives the new value where it gives the old one. Every
-other outcome of the run holds: no ``reg_ack`` follows, the values are
-exactly the old or the new limit, and the port works for the next access.
+ECO 1's copy of the testbench follows the specification of ECO 1 where it
+differs from B0's. Its ``link_rules`` lets ``tone_valid`` stay high at the
+first two rising ``clk_ifft`` edges after ``rst_core_n`` falls and requires
+it low from the third, and keeps ``tone_held`` over those two edges. Its
+``tone_scoreboard`` takes a tone that moves at those edges as the next tone
+of the zone on the air and ends the zone after the second. Its
+``reset_core_sweep`` accepts the row of the register access table in which
+``reg_ack`` rises across the reset. An acknowledge that rises within 70 ns
+of the pin belongs to an access that the core performed before the reset,
+so a read returns the old value and a write reads back 0. The sweep must
+see an acknowledge before the pin, across the reset and after it.
 
-The run is therefore a listed miss (``signoff/pending``). ``make
-eco1_benches`` and ``eco1_benches_final`` still play it, report it as a
-listed miss and fail if it passes. It is left out of sign-off's own runs,
-because its mutant check needs every run to pass on the unchanged design.
-The same register port serves every revision since A0, so each has this
-behaviour, and B0's ``reset_reg_sweep``, which accepts either value after a
-cut access, could not see it. The miss closes either by an ECO that clears
-the core's request synchronizer from the register reset as well, as the
-acknowledge side's synchronizer is already cleared by both resets, which
-moves the point of no return to the third edge, or by a specification that
-puts the point of no return at the first core edge after the registration,
-which all four revisions meet. Neither is made in release 1.5.
+``eco1_limit_reset`` failed on ECO 1's RTL in release 1.5, when the
+specification put the taking of a request two to three core cycles after its
+registration. The write lands whenever ``rst_reg_n`` falls after the first
+rising ``clk_core`` edge that follows the registration of ``reg_req``,
+because from that edge the first synchronizer stage holds the request level.
+The specification now puts the commit point at that edge, which all four
+revisions meet, and the run judges it there and passes. It is played by
+sign-off as one of ECO 1's extra runs. The same judgement on a ``BSID_LO``
+write is ``reset_reg_commit`` of the reset runs below, on all four
+revisions.
+
+Reset runs
+----------
+
+The reset testbench ``dlmap_reset_tb`` judges each reset at its minimum
+length (44.64 ns for ``rst_core_n`` and ``rst_ifft_n``, 80 ns for
+``rst_reg_n``) in mid-traffic against the Riverside-DLMAP specification,
+section Resets. ``eco/reset_bench.patch`` adds it to a copy of each
+revision's sources in ``build/reset_runs/REV/src``, so it runs with that
+revision's ``link_rules`` and ``tone_scoreboard``, and ``+revision=REV``
+picks the outcomes where ECO 1's differ. Each run starts as the directed
+testbench does, and pins fall 1 ns after a falling edge of a clock. Every
+zone comes from an empty frame with ``FRAME_NUMBER`` 0 and every register at
+its reset value but ``CONTROL`` and ``FRAME_CTX``, so a run expects one of
+three zones (``FRAME_CTX`` 0, 0x00120C00 and 0x002C58E2, each with an even
+``first_symbol``, so that all revisions send the same tones).
+``model/gen_reset_zone.py`` writes their tones from the reference model, and
+the run plans the order of zones in the scoreboard, each zone either
+possibly lost or required whole.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``reset_reg_commit``
+     - a ``BSID_LO`` write with ``rst_reg_n`` falling after each falling
+       ``clk_core`` edge from the request to past ``reg_ack``, at five
+       register clock phases
+     - the write lands exactly when the pin falls after the commit point,
+       no ``reg_ack`` follows a pin ahead of it, the next access works
+   * - ``core_reset_access``
+     - a ``BSID_LO`` write and a read of a non-zero value with
+       ``rst_core_n`` in each core cycle of the access, and the read again
+       in each register cycle
+     - each outcome is a row of the register access table with exact data,
+       and the rows of the revision are all seen
+   * - ``core_reset_tones``
+     - ``rst_core_n`` in each ``clk_ifft`` cycle of 24 about the boundary of
+       symbols 0 and 1, again with ``tone_ready`` low from two cycles ahead
+       of the pin to the third edge after it, the same about the boundary of
+       symbols 2 and 3, and every 61st cycle of symbol 0
+     - every tone taken, the edge at which ``tone_valid`` is low (the
+       first after the pin, or the third in ECO 1, with a held tone kept at
+       the first two), the next zone whole from ``tone_first``
+   * - ``ifft_reset_tones``
+     - ``rst_ifft_n`` in the same cycles of symbols 0 and 1
+     - ``tone_valid`` low at the first edge, the next zone whole
+   * - ``handoff_resets``
+     - each reset in each core cycle from 16 before to 8 after the first
+       tone of a zone, across the first symbol that the core releases and
+       the read side takes
+     - the next zone whole from ``tone_first``
+   * - ``ifft_reset_zone_end``
+     - ``rst_ifft_n`` ahead of each rising ``clk_core`` edge from 12 before
+       the edge that counts the zone to 8 after it, ``ZONE_LIMIT`` at 1 in
+       ECO 1
+     - ``ZONE_COUNT``, ``ZONE_TOTAL_CYCLES``, ``ZONE_CYCLES`` and
+       ``STATUS.zone_late`` all from before or all of the zone,
+       ``ZONE_INFO`` of the zone, ``HANDOFF_MAX`` 0, the count against the
+       pin's edge, the next zone whole
+   * - ``coded_buffer_resets``
+     - ``rst_ifft_n`` ahead of each rising ``clk_core`` edge from 8 before
+       to 8 after the take of a full coded buffer, once alone and once with
+       the other buffer full behind a zone that ``tone_ready`` holds, then
+       at five phases with both buffers full behind the held zone
+     - the frame taken is sent whole or lost against the pin's edge, the
+       next frame follows whole, the older of two full buffers is sent
+       first, ``ZONE_COUNT`` and ``ZONE_INFO``
+   * - ``forced_hold_rdata``
+     - the read of ``core_reset_access``, with ``u_reg_if.hold_rdata``
+       forced to 0xDEADBEEF for one ``clk_reg`` cycle from the edge at which
+       the core reset reaches the register side
+     - as ``core_reset_access``
+   * - ``forced_read_side``
+     - ``rst_core_n`` and ``rst_ifft_n`` in 12 cycles about a symbol
+       boundary with ``tone_ready`` paused, the read side's ``read_addr``,
+       tags and skid entries forced to all ones for one ``clk_ifft`` cycle
+       from the edge at which the reset reaches the read side
+     - as ``core_reset_tones``
+
+The edge that counts a zone and the edge that takes a coded buffer are
+located first by reads of ``ZONE_COUNT`` and of ``ZONE_INFO``, which return
+the value from before the edge when they meet it. The edge moves with the
+phases of the three clocks, and a read is placed only to within a register
+cycle, so the reads at five register clock phases give a range of edges
+(1,732 to 1,736 core edges after the last descriptor for the count, 1,271 to
+1,275 for the take of a lone buffer). In A0, A1 and B0 the zone is counted,
+and the frame lost, exactly when the pin falls after the edge. In ECO 1 the
+sweep runs on to the third edge after the pin, so the same happens when the
+pin falls up to two edges ahead of it. A trial fails when its outcome lies
+outside what the range allows, and a sweep that does not cross fails.
+
+Forced runs model a clear that the released revisions can take between
+clock edges, which zero-delay RTL simulation shows only as a clear at one
+edge. They run on A0, A1 and B0, whose pins clear the synchronized resets
+of the zone sweep, the read side and the acknowledge synchronizer at once,
+and fail there as listed misses. ECO 1 takes each of these resets through
+its own synchronizer and has no such crossing, so they are not played on
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - Run
+     - Reset and window
+     - Seen at the ports and registers
+   * - ``hazard_zone_end``
+     - ``rst_ifft_n`` at the edge that counts a zone, ``ZONE_COUNT`` taken
+       and the totals not
+     - ``ZONE_COUNT`` 1 with ``ZONE_TOTAL_CYCLES`` and ``ZONE_CYCLES`` 0
+   * - ``hazard_reg_ack``
+     - ``rst_core_n`` at the ``clk_reg`` edge at which the register side
+       takes the acknowledge of a read
+     - ``reg_ack`` high for one cycle with read data 0x6A5A0000 for a
+       ``BSID_LO`` of 0x6A5AA5A6, then again after the reset
+   * - ``hazard_tone``
+     - ``rst_core_n`` at a rising ``clk_ifft`` edge in mid-zone, the tone
+       register cleared and ``tone_valid`` not
+     - tone 1124 moves as 0x0000 where the zone holds 0xE9E9, with
+       ``tone_valid`` high while ``rst_core_n`` is low
+
+``make reset_runs`` plays every run on the RTL of the four revisions, and
+``make reset_runs_REV`` on one. The forced runs reach into the RTL's
+hierarchy, so ``make reset_runs_eco1_final RESET_NETLIST=PATH`` plays only
+``reset_reg_commit``, ``core_reset_access`` and ``ifft_reset_zone_end`` on a
+final netlist of ECO 1, zero-delay from a random two-state start, with
+``DLMAP_NETLIST`` defined.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Runs
+     - Time in the simulator
+   * - A0
+     - 9 of 9 pass, 3 listed misses
+     - 89 s
+   * - A1
+     - 9 of 9 pass, 3 listed misses
+     - 100 s
+   * - B0
+     - 9 of 9 pass, 3 listed misses
+     - 158 s
+   * - ECO 1
+     - 9 of 9 pass
+     - 189 s
+
+Not covered by the reset runs:
+
+* Frames with descriptors, and ``tone_ready`` patterns other than the pauses
+  above.
+* Forced values in the request field registers, a bank write register and
+  the message and coded buffer paths. The request fields are read by the
+  core while an access is live, so a forced value there would change a
+  caught access.
+* Any final netlist, until ECO 1's new layout is made.
 
 Project checks
 --------------
@@ -1242,10 +1404,12 @@ leave the net unchecked without it.
        corner fast_1p32V_m40C", a failed check, a run without SRAMs, a
        missing folder (``tests/checks``)
    * - ``checks/benches.py --miss``
-     - a listed miss is played and must fail, with its row in
-       ``signoff/pending``
+     - a listed miss is played and must fail, with its row
+       ``benches_REVISION_TEST`` in ``signoff/pending``
      - a passing run listed as a miss: "passes, so its pending row and
-       --miss must go", and a miss without its row
+       --miss must go", a miss without its row or with the row of another
+       revision, and a row in the old form with colons
+       (``tests/checks/test_benches.py``)
 
 
 Open items
@@ -1335,16 +1499,6 @@ block's worst hold is now +0.084 ns (shift mode, fast corner), on the scan
 path from ``zone_fields[1]`` to the overflow flag, whose gate hangs on the
 tapped ``clknet_leaf_66_clk_core``. B0's worst is +0.099 ns (runs
 eco1-layout and eco1-signoff).
-
-ECO 1's register reset
-~~~~~~~~~~~~~~~~~~~~~~
-
-``eco1_limit_reset`` is a listed miss. A ``ZONE_LIMIT`` write cut by
-``rst_reg_n`` lands once the pin falls after the first core edge from the
-registration of ``reg_req``, where the specification takes the request two
-to three core cycles after it (9 of 12 trials in that window on the RTL, 10
-of 12 on the final netlist). Every revision's register port behaves so. The
-two ways to close it are given in section ECO 1 of B0 (run handoff-views).
 
 Hand-off views
 ~~~~~~~~~~~~~~

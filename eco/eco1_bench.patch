@@ -42,7 +42,83 @@ diff -ruN a/tb/dlmap_directed_tb.sv b/tb/dlmap_directed_tb.sv
  
    // Two frame contexts with no descriptors, and the ZONE_INFO that each
    // gives: a 23-byte DL-MAP and an 18-byte UL-MAP, so the ends differ too.
-@@ -773,6 +776,812 @@
+@@ -372,16 +375,26 @@
+     end
+   endtask
+ 
+-  // rst_core_n at every core cycle of an access
++  // rst_core_n at every core cycle of an access. In ECO 1 an acknowledge
++  // that the register side has taken by its second clk_reg edge after the
++  // pin falls still reaches the port, for an access that the core performed
++  // before the reset.
++  localparam realtime CUT_ACK_WINDOW = 70ns;
++
+   task automatic reset_core_sweep();
+     logic [31:0] previous;
+     logic [31:0] value;
+     logic [31:0] data;
+     bit          acknowledged;
+     bit          early_ack;
++    bit          cut_ack;
+     int          undone;
++    int          cut;
++    int          after;
+ 
+     undone = 0;
++    cut = 0;
++    after = 0;
+     for (int offset = 0; offset <= access_core_cycles + 1; offset++) begin
+       for (int write = 0; write < 2; write++) begin
+         previous = 32'h6000_0000 | offset;
+@@ -395,20 +408,27 @@
+           core_reset_after_request(offset);
+         join
+         early_ack = acknowledged && ack_rose_at < core_reset_at;
++        cut_ack = acknowledged && !early_ack && ack_rose_at < core_reset_at + CUT_ACK_WINDOW;
+         undone += int'(early_ack);
++        cut += int'(cut_ack);
++        after += int'(acknowledged && !early_ack && !cut_ack);
+         if (!acknowledged)
+           fail($sformatf("access cut by rst_core_n at core cycle %0d never acknowledged", offset));
+ 
+-        // A write acknowledged at the port before the reset is undone by
+-        // it. Any other lands exactly once, on the reset values.
++        // An access acknowledged before the reset or across it was performed
++        // before it, so a write is undone and a read returns the old value.
++        // Any other lands exactly once, on the reset values.
+         if (write[0]) begin
+           register_read(ADDR_BSID_LO, data);
+-          if (data !== (early_ack ? 32'h0 : value))
+-            fail($sformatf("write cut by rst_core_n at core cycle %0d: BSID_LO reads 0x%08h, wrote 0x%08h",
+-                           offset, data, value));
++          if (data !== (early_ack || cut_ack ? 32'h0 : value))
++            fail($sformatf("write cut by rst_core_n at core cycle %0d (reg_ack %0s): BSID_LO reads 0x%08h, wrote 0x%08h",
++                           offset, early_ack ? "before the pin" : cut_ack ? "across the reset" : "after the reset",
++                           data, value));
+         end else begin
+-          if (acknowledged && data !== (early_ack ? previous : 32'h0))
+-            fail($sformatf("read cut by rst_core_n at core cycle %0d returned 0x%08h", offset, data));
++          if (acknowledged && data !== (early_ack || cut_ack ? previous : 32'h0))
++            fail($sformatf("read cut by rst_core_n at core cycle %0d (reg_ack %0s) returned 0x%08h",
++                           offset, early_ack ? "before the pin" : cut_ack ? "across the reset" : "after the reset",
++                           data));
+           register_read(ADDR_BSID_LO, data);
+           if (data !== 32'h0)
+             fail($sformatf("BSID_LO reads 0x%08h after rst_core_n at core cycle %0d", data, offset));
+@@ -416,8 +436,10 @@
+         expect_register(ADDR_CONTROL, 32'hFFFFFFFF, 32'h0, "CONTROL after rst_core_n");
+       end
+     end
+-    $display("rst_core_n at %0d offsets, %0d accesses acknowledged before it", access_core_cycles + 2,
+-             undone);
++    $display("rst_core_n at %0d offsets: %0d accesses acknowledged before it, %0d across it, %0d after it",
++             access_core_cycles + 2, undone, cut, after);
++    if (undone == 0 || cut == 0 || after == 0)
++      fail("the reset sweep missed an acknowledge before, across or after the reset");
+   endtask
+ 
+   // A register write and a frame strobe that meet: FRAME_NUMBER keeps the
+@@ -773,6 +795,817 @@
        fail($sformatf("STATUS reads 0x%08h once the frame has gone", data));
    endtask
  
@@ -633,8 +709,11 @@ diff -ruN a/tb/dlmap_directed_tb.sv b/tb/dlmap_directed_tb.sv
 +             abandon_new_from - 1);
 +  endtask
 +
-+  // The counting edge is located to within a few edges, and after a reset of the IFFT domain it moves
-+  // by one edge with the phase of clk_ifft, so near it the outcome is read from ZONE_COUNT.
++  // The sweep runs on to the third rising clk_core edge after the pin, so a zone whose counting edge is
++  // that edge or an earlier one is counted. The counting edge is located to within a few edges, and after
++  // a reset of the IFFT domain it moves by one edge with the phase of clk_ifft, so near it the outcome is
++  // read from ZONE_COUNT.
++  localparam int SWEEP_ON_EDGES = 2;
 +  localparam int ABANDON_SPREAD = 2;
 +  localparam int ABANDON_WAIT = 300;
 +
@@ -679,7 +758,8 @@ diff -ruN a/tb/dlmap_directed_tb.sv b/tb/dlmap_directed_tb.sv
 +          complete = data === late_before + 1;
 +          if (data !== late_before && !complete)
 +            fail($sformatf("ZONE_COUNT reads 0x%08h, %s", data, trial));
-+          if (complete ? distances[point] <= -ABANDON_SPREAD : distances[point] > spread + ABANDON_SPREAD - 1)
++          if (complete ? distances[point] <= -SWEEP_ON_EDGES - ABANDON_SPREAD
++                       : distances[point] > spread - SWEEP_ON_EDGES + ABANDON_SPREAD - 1)
 +            fail($sformatf("zone %s with %s", complete ? "counted" : "abandoned", trial));
 +          zones = late_before + int'(complete);
 +          abandoned[late_before] += int'(!complete);
@@ -714,10 +794,11 @@ diff -ruN a/tb/dlmap_directed_tb.sv b/tb/dlmap_directed_tb.sv
 +  endtask
 +
 +  // A ZONE_LIMIT write cut by rst_reg_n at its minimum length, the pin falling 1 ns after each falling
-+  // clk_core edge from the request to well past reg_ack. The core performs the access at the third
-+  // rising clk_core edge after the clk_reg edge that registers reg_req, so the write lands only when the
-+  // pin falls after that edge, and reg_ack never follows once the pin has fallen ahead of it.
-+  localparam int TAKE_EDGES = ACCESS_EDGES;
++  // clk_core edge from the request to well past reg_ack. The core commits to the write at the first
++  // rising clk_core edge after the clk_reg edge that registers reg_req, so the write lands exactly when
++  // the pin falls after that edge, and reg_ack never follows once the pin has fallen ahead of it. A pin
++  // that falls at the commit edge itself may go either way, and the sweep never places one there.
++  localparam int COMMIT_EDGES = 1;
 +
 +  int ack_rises = 0;
 +
@@ -803,13 +884,13 @@ diff -ruN a/tb/dlmap_directed_tb.sv b/tb/dlmap_directed_tb.sv
 +        join
 +
 +        // what the specification gives for the cycle of the pin, from the port's clocks alone
-+        taken = first_edge + TAKE_EDGES - 1;
++        taken = first_edge + COMMIT_EDGES - 1;
 +        lands = registered && fall_edge > taken;
 +        expected = lands ? new_limit : old_limit;
 +        if (acks_at_pin != acks_start) begin
 +          answered++;
 +          if (!lands)
-+            fail($sformatf("reg_ack rose ahead of the core's taking edge (pin after edge %0d, taken at %0d)",
++            fail($sformatf("reg_ack rose ahead of the core's commit edge (pin after edge %0d, committed at %0d)",
 +                           fall_edge, taken));
 +        end else begin
 +          if (acknowledged || ack_rises != acks_at_pin)
@@ -842,9 +923,9 @@ diff -ruN a/tb/dlmap_directed_tb.sv b/tb/dlmap_directed_tb.sv
 +      end
 +      $display("rst_reg_n phase %0d, first core edge %.3f ns after registration: old limit with the pin after edges 0 to %0d, new from edge %0d",
 +               phase, gap[phase], last_old[phase], first_new[phase]);
-+      if (misplaced[phase] != 0 || first_new[phase] != TAKE_EDGES)
-+        fail($sformatf("phase %0d: %0d trials against the specification, the write lands once the pin falls after core edge %0d from the registration, where the core takes it at edge %0d",
-+                       phase, misplaced[phase], first_new[phase], TAKE_EDGES));
++      if (misplaced[phase] != 0 || first_new[phase] != COMMIT_EDGES)
++        fail($sformatf("phase %0d: %0d trials against the specification, the write lands once the pin falls after core edge %0d from the registration, where the core commits at edge %0d",
++                       phase, misplaced[phase], first_new[phase], COMMIT_EDGES));
 +    end
 +    $display("rst_reg_n on a ZONE_LIMIT write: %0d trials, %0d ahead of registration, %0d registered but not taken, %0d taken without reg_ack, %0d acknowledged",
 +             trial, unregistered, untaken, landed, answered);
@@ -855,7 +936,7 @@ diff -ruN a/tb/dlmap_directed_tb.sv b/tb/dlmap_directed_tb.sv
    initial begin
      $timeformat(-9, 3, " ns", 0);
      if (!$value$plusargs("test=%s", test_name)) begin
-@@ -804,6 +1613,13 @@
+@@ -804,6 +1637,13 @@
        "status_clear": status_clear_sweep();
        "handoff_clear": handoff_clear_sweep();
        "a1_flag_sweep": overflow_flag_sweep();
@@ -869,3 +950,84 @@ diff -ruN a/tb/dlmap_directed_tb.sv b/tb/dlmap_directed_tb.sv
        default: fail($sformatf("no run named %s", test_name));
      endcase
  
+diff -ruN a/tb/link_rules.sv b/tb/link_rules.sv
+--- a/tb/link_rules.sv
++++ b/tb/link_rules.sv
+@@ -52,11 +52,29 @@
+     tone_valid |-> !$isunknown({tone_data, tone_first, tone_last}))
+     else violation("tone_data, tone_first or tone_last unknown while tone_valid");
+ 
++  // The read side of ECO 1 takes rst_core_n through a synchronizer that
++  // drops tone_valid after the second rising clk_ifft edge, so the stream
++  // runs as usual at the first two edges after the pin falls.
++  int      core_reset_edges = 0;
++  realtime core_fell_at = 0;
++  logic    read_side_held;
++
++  always @(negedge rst_core_n)
++    core_fell_at = $realtime;
++
++  always @(posedge clk_ifft)
++    if (rst_core_n === 1'b1)
++      core_reset_edges <= 0;
++    else if ($realtime > core_fell_at)
++      core_reset_edges <= core_reset_edges + 1;
++
++  assign read_side_held = !rst_ifft_n || (!rst_core_n && core_reset_edges >= 2);
++
+   tone_valid_in_reset: assert property (@(posedge clk_ifft) disable iff (!armed)
+-    !rst_core_n || !rst_ifft_n |-> !tone_valid)
+-    else violation("tone_valid high while rst_core_n or rst_ifft_n is low");
++    read_side_held |-> !tone_valid)
++    else violation("tone_valid high while rst_ifft_n is low or from the third clk_ifft edge after rst_core_n fell");
+ 
+-  tone_held: assert property (@(posedge clk_ifft) disable iff (!armed || !rst_core_n || !rst_ifft_n)
++  tone_held: assert property (@(posedge clk_ifft) disable iff (!armed || read_side_held)
+     tone_valid && !tone_ready |=>
+       tone_valid && $stable(tone_data) && $stable(tone_first) && $stable(tone_last))
+     else violation("tone changed or withdrawn before tone_ready");
+diff -ruN a/tb/tone_scoreboard.sv b/tb/tone_scoreboard.sv
+--- a/tb/tone_scoreboard.sv
++++ b/tb/tone_scoreboard.sv
+@@ -29,6 +29,8 @@
+   int          base = 0;
+   bit          reported = 0;
+   bit          start_reported = 0;
++  int          core_edges_left = 0;
++  realtime     core_fell_at = 0;
+   bit          mismatch [CANDIDATES];
+   int          bad_index [CANDIDATES];
+   logic [15:0] bad_data [CANDIDATES];
+@@ -173,14 +175,30 @@
+       start_reported = 0;
+       accept();
+     end
++    if (core_edges_left > 0 && $realtime > core_fell_at) begin
++      core_edges_left--;
++      if (core_edges_left == 0 && armed && index != 0)
++        resolve(1);
++    end
+   end
+ 
+-  // a reset ends the zone on the air at once
+-  always @(negedge rst_core_n or negedge rst_ifft_n) begin
++  // rst_ifft_n ends the zone on the air at once. After rst_core_n the IFFT
++  // can still take the next tones of the zone at the first two rising
++  // clk_ifft edges, and the zone ends after the second.
++  always @(negedge rst_ifft_n) begin
++    core_edges_left = 0;
+     if (armed && index != 0)
+       resolve(1);
+   end
+ 
++  always @(negedge rst_core_n) begin
++    core_fell_at = $realtime;
++    if (rst_ifft_n === 1'b1)
++      core_edges_left = 2;
++    else if (armed && index != 0)
++      resolve(1);
++  end
++
+   function automatic void final_check();
+     if (index != 0)
+       report($sformatf("zone %0d incomplete at the end of the run after %0d tones", base, index));
