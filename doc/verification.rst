@@ -1004,6 +1004,231 @@ sign-off as one of ECO 1's extra runs. The same judgement on a ``BSID_LO``
 write is ``reset_reg_commit`` of the reset runs below, on all four
 revisions.
 
+Reset-domain crossings
+----------------------
+
+``checks/reset_crossings.py`` reads a final netlist with the Liberty of its
+cells and finds every reset-domain crossing in functional mode, with
+``scan_en`` and ``scan_mode`` held at 0. For each flop and latch it takes the
+set of reset pins that clear it at once, walking back from its clear or set
+pin through logic and through the outputs of flops that are themselves
+cleared at once, as a reset synchronizer's stages are. From every flop with
+such a reset it traces forward through logic, clock gates and clock buffers
+to the first flop or latch, clock gate enable, SRAM input pin or output
+port, and a crossing is a reset that clears the source at once and not the
+destination. An output port counts the resets of its receiver: ``tone_*``
+``rst_ifft_n``, the register port ``rst_reg_n``, ``desc_ready``
+``rst_core_n``. Each crossing must be named by an entry of
+``checks/reset_crossings.toml`` with its class and written reason, and each
+entry that applies to a revision must name a crossing there. The check fails
+on an unnamed crossing, an entry that names none, a missing netlist or
+Liberty, and a line or cell that it cannot read. ``make
+reset_crossings_check`` runs it on the four final netlists within ``make
+signoff``, and CI runs it on each final netlist that it builds. The counts
+are of (reset, source flop, destination) triples, so a bus counts once a bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 12 11 11 11 11
+
+   * - Entry
+     - Resets
+     - Class
+     - A0
+     - A1
+     - B0
+     - ECO 1
+   * - ``register_request``
+     - rst_reg_n
+     - synchronizer
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``request_fields``
+     - rst_reg_n
+     - held
+     - 2
+     - 2
+     - 2
+     - 2
+   * - ``message_assembly``
+     - rst_core_n
+     - held
+     - 2,513
+     - 2,513
+     - 2,442
+     - 2,442
+   * - ``encoder_datapath``
+     - rst_core_n
+     - held
+     - 1,075
+     - 1,075
+     - 1,073
+     - 1,073
+   * - ``core_buffers``
+     - rst_core_n
+     - held
+     - 167
+     - 167
+     - 203
+     - 203
+   * - ``zone_fields``
+     - rst_core_n
+     - held
+     - 214
+     - 214
+     - 214
+     - 214
+   * - ``register_read_data``
+     - rst_core_n
+     - held
+     - 33
+     - 33
+     - 33
+     - 33
+   * - ``zone_sweep``
+     - rst_core_n, rst_ifft_n
+     - held
+     - 87,950
+     - 87,950
+     - 87,814
+     - 43,915
+   * - ``coded_buffer_reads``
+     - rst_core_n, rst_ifft_n
+     - held
+     - 20
+     - 20
+     - 60
+     - 30
+   * - ``read_side_pipeline``
+     - rst_core_n, rst_ifft_n
+     - held
+     - 568
+     - 568
+     - 148
+     - 77
+   * - ``bank_write_port``
+     - rst_core_n, rst_ifft_n
+     - held
+     - 32
+     - 32
+     - 32
+     - 16
+   * - ``bank_read_port``
+     - rst_core_n, rst_ifft_n
+     - held
+     - 32
+     - 32
+     - 64
+     - 32
+   * - ``zone_abort``
+     - rst_ifft_n
+     - hazard
+     - 12
+     - 12
+     - 17
+     - -
+   * - ``zone_registers``
+     - rst_ifft_n
+     - hazard
+     - 40
+     - 40
+     - 40
+     - -
+   * - ``tone_stream``
+     - rst_core_n
+     - hazard
+     - 39
+     - 39
+     - 39
+     - -
+   * - ``register_acknowledge``
+     - rst_core_n
+     - hazard
+     - 3
+     - 3
+     - 5
+     - -
+   * - ``acknowledge_eco1``
+     - rst_core_n
+     - synchronizer
+     - -
+     - -
+     - -
+     - 1
+   * - ``core_reset_level_eco1``
+     - rst_core_n
+     - synchronizer
+     - -
+     - -
+     - -
+     - 1
+   * - ``symbol_pointers_eco1``
+     - rst_core_n, rst_ifft_n
+     - synchronizer
+     - -
+     - -
+     - -
+     - 6
+   * - by class
+     -
+     - synchronizer
+     - 1
+     - 1
+     - 1
+     - 9
+   * - by class
+     -
+     - held
+     - 92,606
+     - 92,606
+     - 92,085
+     - 48,037
+   * - by class
+     -
+     - hazard
+     - 94
+     - 94
+     - 101
+     - 0
+   * - by reset
+     -
+     - ``rst_core_n``
+     - 48,345
+     - 48,345
+     - 48,068
+     - 47,931
+   * - by reset
+     -
+     - ``rst_ifft_n``
+     - 44,353
+     - 44,353
+     - 44,116
+     - 112
+   * - by reset
+     -
+     - ``rst_reg_n``
+     - 3
+     - 3
+     - 3
+     - 3
+
+The four hazards of A0, A1 and B0 are the errata of the integration notes
+(Riverside-DLMAP integration notes, section Errata of the released
+revisions). In ECO 1 the zone sweep, the read side and the acknowledge
+synchronizer are cleared on edges of their own clocks, so those crossings
+are gone, and what is left of them is the first stage of a synchronizer:
+the acknowledge level, the core reset level into ``u_reset_answer`` and the
+two Gray symbol pointers. The IFFT reset then crosses only into the read
+side's own no-reset registers and the banks' port B. Two groups hold on an
+assumption about the macros rather than on the RTL: a write enable or read
+enable that falls in a port's setup window cuts that one access at a stable
+address and disturbs no other word. The zone sweep's held entry spans whole
+units, so a new crossing inside a unit in a later layout would be taken by
+it without review. The bad inputs of the check are in section Project
+checks.
+
 Reset runs
 ----------
 
@@ -1410,6 +1635,16 @@ leave the net unchecked without it.
        --miss must go", a miss without its row or with the row of another
        revision, and a row in the old form with colons
        (``tests/checks/test_benches.py``)
+   * - ``checks/reset_crossings.py``
+     - every reset-domain crossing of a final netlist named by an entry of
+       ``checks/reset_crossings.toml``, and every entry naming one
+     - the entry ``register_acknowledge`` removed on A0: "unlisted crossing
+       rst_core_n: u_reg_if.u_sync_acknowledge.bits_sync -> u_reg_if.reg_ack
+       (cleared by rst_reg_n)", an added entry that matches nothing, a
+       netlist cut short ("netlist ends early"), the two-port SRAM's
+       Liberty left out, a missing netlist, an unparsed line, an unknown
+       cell and a path that scan_mode gates off
+       (``tests/checks/test_reset_crossings.py``)
 
 
 Open items
