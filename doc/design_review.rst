@@ -410,6 +410,105 @@ or run that covers the fault. Runs are those of the top-level testbench
      - minor
      - The start database's figure is quoted: 0.527 ns at the slow corner.
      - clock-tree check of run eco1-layout
+   * - X1
+     - ``rst_ifft_n`` falling just before the core edge that loads
+       ``ZONE_TOTAL_CYCLES`` and steps ``ZONE_COUNT`` lets each bit take
+       the old value, the new one or 0, since ``u_rst_zone`` clears the
+       sweep between edges. A hold from the reset synchronized into the
+       core would act two edges after the sweep had already changed.
+     - serious
+     - ECO 1 takes ``rst_ifft_n`` into the core as a level. The encoder's
+       abort comes from the second stage and the sweep's clear from the
+       third, so nothing that the encoder and the registers read changes
+       before they hold. A0, A1 and B0 keep it as an erratum.
+     - ``ifft_reset_zone_end`` on ECO 1's RTL and final netlist,
+       ``coded_buffer_resets``, ``hazard_zone_end`` as a listed miss on A0,
+       A1 and B0, entries ``zone_registers`` and ``zone_abort`` of the
+       crossing check (run reset-crossings)
+   * - X2
+     - The read data gate of the register side is enabled by ``finish``,
+       which falls at once when the core reset clears the acknowledge
+       synchronizer, so a core reset just before a register edge can load
+       part of ``reg_rdata`` beside ``reg_ack``.
+     - serious
+     - ``hold_rdata`` and the request fields keep no reset. In ECO 1 every
+       reader of the synchronized acknowledge, the gate enable among them,
+       holds from the second stage of ``u_reset_answer``, and the
+       synchronizer is cleared after the third. The specification states
+       what a read acknowledged across a core reset returns. A0, A1 and B0
+       keep it as an erratum.
+     - ``core_reset_access`` (a read with ``rst_core_n`` in each core and
+       register cycle), ``forced_hold_rdata``, ``hazard_reg_ack`` as a
+       listed miss on A0, A1 and B0 (run reset-crossings)
+   * - X3
+     - Once ECO 1 no longer clears the acknowledge synchronizer at once, an
+       acknowledge that the core raised 3 ns before its reset passes as a
+       pulse, so ``reg_ack`` can rise for a write that the reset then
+       undoes, while otherwise the request stays up and is performed again.
+       A first-stage rule alone would call this crossing safe.
+     - serious
+     - A synchronizer settles only metastability. Every handshake level and
+       pointer that a reset can cut has a stated outcome in each cycle of
+       its transfer, and the specification's register access table gives
+       both outcomes of a cut acknowledge.
+     - ``core_reset_access`` (a write with ``rst_core_n`` from the perform
+       edge to past ``reg_ack``) and ECO 1's ``reset_core_sweep``, with
+       ``make eco1_lockstep`` excusing the register port only until the
+       first access after the release
+   * - X4
+     - Clearing the tone outputs at once from ``u_rst_ifft_zone`` is itself
+       a crossing: with ``tone_valid`` high in mid-symbol the IFFT can take
+       ``tone_valid`` with a partly cleared ``tone_data``.
+     - serious
+     - Output ports count as destinations of every reset that their
+       receiver does not share. In ECO 1 ``tone_valid`` falls from the
+       second stage of the core reset synchronized into the IFFT domain,
+       the read side clears after the third, and the specification gives
+       the edge. A0, A1 and B0 keep it as an erratum.
+     - ``core_reset_tones`` with the tone scoreboard on every accepted
+       tone, ``ifft_reset_tones``, ``handoff_resets``, ``hazard_tone`` as a
+       listed miss on A0, A1 and B0, and ``make eco1_lockstep``
+   * - X5
+     - SRAM input pins were not counted as destinations: a bank write
+       register cleared at once could write a mixed word at a mixed
+       address, which the read side might then send in the cycles that X4
+       adds.
+     - minor
+     - SRAM input pins are destinations of the crossing check. In every
+       revision only each bank write register's enable has a reset, and
+       address and data hold, so a write that a reset cuts lands whole or
+       not at all. In ECO 1 ``rst_ifft_n`` clears the enable on a core edge.
+     - entries ``bank_write_port``, ``bank_read_port``, ``core_buffers``
+       and ``coded_buffer_reads`` of the crossing check, ``core_reset_tones``
+       and ``forced_read_side``
+   * - X6
+     - ECO 1 stated that nothing else changes at the ports in any cycle and
+       that chains grow by at most 17, and the crossing fixes change
+       ``reg_ack`` and the tone stream for a cycle or two after a reset and
+       add flops in the register and IFFT domains.
+     - minor
+     - The specification states the port cycles after each reset, and
+       ECO 1's goals, frozen exceptions and chain listing cover the reset
+       stages' 10 cells, their nets and the tapped clock leaves.
+     - ECO 1's sign-off run and the scan shift run with its chain listing
+       (run eco1-resets)
+   * - C1
+     - The specification took a register request two to three core cycles
+       after its registration, but the core's request synchronizer, which
+       only the core reset clears, holds a level from the first core edge
+       that catches it. ``eco1_limit_reset`` found a write that
+       ``rst_reg_n`` cut after that edge landing (9 of 12 such trials on
+       the RTL and 10 of 12 on the final netlist of release 1.5).
+     - serious
+     - The specification is corrected: the core commits at the first core
+       edge that catches the request level, a register reset after it
+       leaves the access performed without ``reg_ack``, and one within that
+       edge's window may go either way. Cancelling a caught request would
+       need a hazard into the register block or two more core cycles on
+       every access.
+     - ``eco1_limit_reset`` on ECO 1's RTL and final netlist and
+       ``reset_reg_commit`` with a ``BSID_LO`` write on all four revisions;
+       the failed run stays in run handoff-views
 
 Figures that the review checked and found consistent: macro areas (1.076 mm2
 from the kit's LEF), the 3,360-tone zone and the bank addressing, coded and
@@ -448,3 +547,18 @@ the read path with ``cfg_we``, the gate enables for a set, a clear, both and
 neither, the crossing of the ``cfg_*`` fields, a predicted arrival of
 2.26 ns for the limit's flops against the window of 1.86 to 2.53 ns, and
 the patch at 131 cells against the estimate.
+
+The reset-domain crossings were reviewed the same way, from the plan with
+the requirements: each reset alone and together in mid-traffic, releases
+while the other domains run, scan shift, the minimum lengths and the ECO
+rules, through the classification, its fix and the register port's commit
+point. Rows X1 to X6 and C1 are its findings, and X2 was then checked
+against the RTL of ``reg_if``. Cases checked and found consistent: ordinary
+operation, all three resets together, ``rst_reg_n`` cutting a write before
+the first core edge, between the first and third and after the third (the
+core's acknowledge falls within 23 ns of the 80 ns minimum), ``rst_core_n``
+with a request pending, each reset released while the others run, the Gray
+symbol pointers under either reset, scan shift with the synchronizers
+bypassed, the minimum lengths (44.64 ns is 5.8 core, 4 IFFT and 2.2
+register cycles), and the ECO rules and equivalence proof for an added
+synchronizer stage.
