@@ -91,7 +91,7 @@ ci:
 	$(MAKE) --no-print-directory -j3 --output-sync=recurse abstract_antenna_check antenna_top timing_view_check
 
 ci_test:
-	$(MAKE) --no-print-directory -j1 test b0_functional eco1_functional
+	$(MAKE) --no-print-directory -j1 test b0_functional eco1_functional reset_runs
 
 ci_a0:
 	$(MAKE) --no-print-directory -j1 gds
@@ -135,7 +135,7 @@ scan_sim: $(BUILD)/final/dlmap.v
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: gds floorplan_check spares_check change_points scan_sim clock_tree_check reset_tree_check equivalence benches a1 b0 \
-	eco1 eco1_report reset_crossings_check
+	eco1 eco1_report reset_crossings_check reset_runs
 	status=0; \
 	$(SIGNOFF) run signoff/dlmap.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dlmap || status=1; \
 	$(SIGNOFF) run signoff/dlmap_a1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dlmap_a1 || status=1; \

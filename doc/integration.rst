@@ -755,12 +755,13 @@ pins, supply straps, macros and every B0 cell keep their places, so the
 chip's floorplan and its routes to the block stay as for B0. Its LEF view
 has B0's size and the same pins, and differs only in the obstructions over
 the core. The GDS, netlist, SPEF and timing views are ECO 1's own (``make
-handoff`` writes them under ``build/handoff/eco1``), since 115 cells and
-181 nets were added or routed again inside the block.
+handoff`` writes them under ``build/handoff/eco1``), since 125 cells and
+216 nets were added or routed again inside the block.
 
 Nothing changes at the pins. The ports, their timing, the modes and the
 behaviour at the ports in every cycle are those of B0, apart from the
-read data of two registers.
+read data of two registers and the port cycles after a reset that section
+Resets gives.
 
 .. list-table::
    :header-rows: 1
@@ -781,9 +782,11 @@ read data of two registers.
        0, cleared by writing 1
 
 Firmware that writes no limit sees B0's behaviour, apart from ``ID``. The
-17 new flops are scan flops in chain 4, which grows from 718 to 735 flops,
-so test patterns for that chain must be made again from ECO 1's netlist;
-the other 15 chains keep B0's lengths and order. The new flops hold their
-value through ``rst_ifft_n`` and ``rst_reg_n`` and clear on ``rst_core_n``.
-The power on the workload is 9.75 mW, against B0's 9.74 mW, and the spare
-clusters stay unused for a metal-only fix after tapeout.
+17 flops of the zone limit are scan flops in chain 4, which grows from 718
+to 735 flops, and the three third stages of the reset synchronizers follow
+their second stages in chains 5 (719 flops), 14 (291) and 15 (82), so test
+patterns for those four chains must be made again from ECO 1's netlist; the
+other 12 chains keep B0's lengths and order. The limit and the flag hold
+their value through ``rst_ifft_n`` and ``rst_reg_n`` and clear on
+``rst_core_n``. The power on the workload is 9.77 mW, against B0's 9.74 mW,
+and the spare clusters stay unused for a metal-only fix after tapeout.
