@@ -61,6 +61,14 @@ Targets
      - A0's LEF view in a small top with a long Metal3 run into
        ``desc_data[0]``, under the chip's antenna check with and without the
        pin's gate area
+   * - ``make reset_crossings_check``
+     - the reset-domain crossing check on the four final netlists, or on one
+       with ``reset_crossings_REV``, reports under
+       ``build/checks/reset_crossings``
+   * - ``make reset_runs``
+     - the reset runs on the RTL of the four revisions, or of one with
+       ``reset_runs_REV``, logs under ``build/reset_runs/REV/benches``;
+       ``reset_runs_eco1_final`` plays ECO 1's sweeps on its final netlist
    * - ``make drc_full``
      - the kit's whole DRC deck, extra rules included, on A0, A1, B0 and
        ECO 1 side by side, or on one with ``DRC_FULL_CONFIGS`` (over an
@@ -98,15 +106,17 @@ serial within its own build folder.
    * - quick tests
      - the model's tests, the tests of the project's checks, sign-off's
        function checks (lock, design, testbench, coverage, mutants) on the
-       RTL of A0, B0 and ECO 1, the crossbar unit test, a four-state run and
-       every testbench run in the simulator
+       RTL of A0, B0 and ECO 1, the crossbar unit test, a four-state run,
+       every testbench run in the simulator and the reset runs on the RTL
+       of all four revisions
    * - A0 and A1
      - A0 from the RTL to GDS with the project's own checks on it (floorplan
        and scan targets, spare cells, the A1 change points, a scan shift
        through every chain of the final netlist, clock and reset trees),
        sign-off's early check on the placed design, its placement, routing,
        antenna, slack, clock and electrical checks on the routed one, and the
-       equivalence proof of the final netlist; then A1 by its ECO on the A0
+       equivalence proof of the final netlist and the reset-domain crossing
+       check; then A1 by its ECO on the A0
        layout with the GDS XOR, the same own checks and the same sign-off
        groups, with frozen
    * - B0 and ECO 1
@@ -120,9 +130,10 @@ serial within its own build folder.
        scan targets against the start database, spare cells, scan shift,
        clock and reset trees, gate enables, the four-state runs, the two-step
        equivalence proof, every testbench run, the lockstep comparison with
-       B0), the ECO report, sign-off's frozen and layout groups, its power
-       and IR checks with the gating report, and both current density
-       checks with their bad-input runs
+       B0), its reset sweeps on the final netlist, the ECO report,
+       sign-off's frozen and layout groups, its power and IR checks with
+       the gating report, both current density checks with their bad-input
+       runs, and on B0 and ECO 1 the reset-domain crossing check
 
 CI took 1,789 s on a clean clone of commit a1d8210 alone on the machine
 (run release-1.4), against 1,737 s before the current density checks and
@@ -133,8 +144,9 @@ Sign-off and releases
 
 ``make signoff`` rebuilds all four revisions, runs every own check on each
 and the whole sign-off command on each, with the gating reports of B0 and
-ECO 1, then both current density checks on each and their bad-input runs,
-and fails if any fails. A release runs it as ``make signoff
+ECO 1, the reset-domain crossing check and the reset runs of all four, then
+both current density checks on each and their bad-input runs, and fails if
+any fails. A release runs it as ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean clone with an empty build folder, and
 only a run that ends in SIGNOFF PASS for every configuration is signed off
 (run release-1.4).
