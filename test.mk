@@ -135,7 +135,7 @@ scan_sim: $(BUILD)/final/dlmap.v
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: gds floorplan_check spares_check change_points scan_sim clock_tree_check reset_tree_check equivalence benches a1 b0 \
-	eco1 eco1_report reset_crossings_check reset_runs
+	eco1 eco1_report reset_crossings_check reset_runs reset_runs_eco1_final
 	status=0; \
 	$(SIGNOFF) run signoff/dlmap.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dlmap || status=1; \
 	$(SIGNOFF) run signoff/dlmap_a1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dlmap_a1 || status=1; \

@@ -130,7 +130,7 @@ serial within its own build folder.
        scan targets against the start database, spare cells, scan shift,
        clock and reset trees, gate enables, the four-state runs, the two-step
        equivalence proof, every testbench run, the lockstep comparison with
-       B0), its reset sweeps on the final netlist, the ECO report,
+       B0), the ECO report,
        sign-off's frozen and layout groups, its power and IR checks with
        the gating report, both current density checks with their bad-input
        runs, and on B0 and ECO 1 the reset-domain crossing check
@@ -144,7 +144,8 @@ Sign-off and releases
 
 ``make signoff`` rebuilds all four revisions, runs every own check on each
 and the whole sign-off command on each, with the gating reports of B0 and
-ECO 1, the reset-domain crossing check and the reset runs of all four, then
+ECO 1, the reset-domain crossing check and the reset runs of all four with
+ECO 1's sweeps on its final netlist (about 11 minutes, kept out of CI), then
 both current density checks on each and their bad-input runs, and fails if
 any fails. A release runs it as ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean clone with an empty build folder, and
