@@ -1650,8 +1650,23 @@ leave the net unchecked without it.
 Open items
 ----------
 
-These items remain open in release 1.5. Each names the run or section that
+These items remain open in release 1.6. Each names the run or section that
 holds its figures.
+
+Errata of A0, A1 and B0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A0, A1 and B0 keep the four reset-domain hazards of their released RTL
+(entries ``zone_abort``, ``zone_registers``, ``tone_stream`` and
+``register_acknowledge`` of the crossing check). Each needs a reset pin to
+fall within the setup and hold window of one clock edge, and the integration
+notes list the window, what is seen and what the chip or firmware does
+(Riverside-DLMAP integration notes, section Errata of the released
+revisions). The runs ``hazard_zone_end``, ``hazard_reg_ack`` and
+``hazard_tone`` model the mixed capture by forced values and stand as nine
+listed misses in ``signoff/pending`` (run reset-crossings). Zero-delay
+simulation cannot show the window itself, so these runs show the outcome of
+a capture that the window allows and not its likelihood.
 
 Clock gating of A0, A1 and B0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1719,21 +1734,35 @@ routed-database ECO lifts the disable and repairs those paths (run b0-eco).
 ECO 1
 ~~~~~
 
-ECO 1's frozen comparison excepts the 21 cells that the clock tree gains
-(its 17 flops, 2 gates and 2 leaf buffers), not the removed fill and the
+ECO 1's frozen comparison excepts the 24 cells that the clock tree gains
+(the zone limit's 17 flops, 2 gates and 2 leaf buffers, and the 3 third
+reset stages), not the removed fill and the
 drivers of the tapped clock nets as its plan asked. The frozen check reports
 neither fill, which has no signal pin, nor a driver that keeps its place and
 input, and it fails on an exception that matches no change. The ECO lists
-the 604 fill cells it removed, and its report compares them with both DEFs
-(design review row E5, runs eco1-layout and eco1-signoff).
+the 678 fill cells it removed, and its report compares them with both DEFs
+(design review row E5, runs eco1-layout, eco1-signoff and eco1-resets).
 
 ECO 1 taps one load of a core reset leaf through a head buffer and three
 group buffers, so the core reset tree is two levels deeper at the new flops
 (depth 6, insertion 1.792 ns against 1.406 ns, recovery +4.891 ns). The
-block's worst hold is now +0.084 ns (shift mode, fast corner), on the scan
-path from ``zone_fields[1]`` to the overflow flag, whose gate hangs on the
-tapped ``clknet_leaf_66_clk_core``. B0's worst is +0.099 ns (runs
-eco1-layout and eco1-signoff).
+block's worst hold is now +0.056 ns (shift mode, fast corner), on the scan
+path from the IFFT domain's third reset stage to
+``u_read_side.subcarrier[8]``. The third stage took the nearest IFFT leaf
+with a free load, so the path crosses from one leaf to another. Before the
+reset stages it was +0.084 ns, and B0's worst is +0.099 ns (runs
+eco1-layout, eco1-signoff and eco1-resets).
+
+ECO 1's holds of the reset stages are not bypassed in ``shift`` mode, where
+they follow the second stages' scan data and no port is read. Its lockstep
+with B0 excuses the tone stream to the third ``clk_ifft`` edge after
+``rst_core_n`` falls, the tone word while neither design offers a tone until
+the next tone, and the register port until the first access after the
+release. Most of the 378,867 excused comparisons are idle tone words. The
+forced-value runs reach into the RTL's hierarchy and are not played on the
+final netlist, which plays the three sweeps ``reset_reg_commit``,
+``core_reset_access`` and ``ifft_reset_zone_end`` and the two reset runs of
+ECO 1's directed testbench.
 
 Hand-off views
 ~~~~~~~~~~~~~~
