@@ -345,3 +345,27 @@ record check compares.
      - 0
      - final DEF equal to release 1.4
      - ``release-1.5.rst``
+   * - reset-crossings
+     - 2f3b138
+     - the reset-domain crossing check on the final netlists of all four
+       revisions and the reset runs on their RTL: A0, A1 and B0 with four
+       hazards as errata (nine listed misses), ECO 1 with none; the
+       register port's commit point corrected
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``reset-crossings.rst``
+   * - eco1-resets
+     - bfd5060
+     - ECO 1's reset stages on B0's routed database: 10 cells, 216 nets
+       routed again, equivalence with the changed RTL, whole sign-off PASS
+     - +0.099
+     - 0.00
+     - +0.056
+     -
+     - 0
+     - 1,142,981 cells with macros, 70.8%
+     - ``eco1-resets.rst``
