@@ -367,5 +367,5 @@ record check compares.
      - +0.056
      -
      - 0
-     - 1,142,981 cells with macros, 70.8%
+     - 2,219,202
      - ``eco1-resets.rst``
