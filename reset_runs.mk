@@ -3,7 +3,9 @@ RESET_RUNS = $(BUILD)/reset_runs
 RESET_PATCH = eco/reset_bench.patch
 
 RESET_TESTS = reset_reg_commit core_reset_access core_reset_tones ifft_reset_tones handoff_resets ifft_reset_zone_end \
-	coded_buffer_resets forced_hold_rdata forced_read_side
+	coded_buffer_resets forced_hold_rdata forced_read_side forced_request_fields forced_message_assembly \
+	forced_encoder_datapath forced_core_buffers forced_zone_fields forced_zone_sweep forced_coded_buffer_reads \
+	forced_bank_write_port forced_bank_read_port
 
 # clears between clock edges that the asynchronous resets of A0, A1 and B0 allow, modelled by forced values. each
 # fails on the revisions that have the structure and stands as a listed miss, and ECO 1 has none of them

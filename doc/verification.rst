@@ -1310,6 +1310,71 @@ possibly lost or required whole.
        tags and skid entries forced to all ones for one ``clk_ifft`` cycle
        from the edge at which the reset reaches the read side
      - as ``core_reset_tones``
+   * - ``forced_request_fields``
+     - the writes of ``reset_reg_commit``, with ``u_reg_if.cfg_we``,
+       ``cfg_addr`` and ``cfg_wdata`` loaded from the pin with the access
+       that the host holds, whenever ``reg_req`` is high at the pin
+     - as ``reset_reg_commit``
+   * - ``forced_message_assembly``
+     - ``rst_core_n`` at 9 points over message assembly, with
+       ``header_fields0``, ``header_fields1``, ``element`` and ``read_data``
+       of ``u_msg_asm`` and ``skid_word`` of ``u_desc_in`` forced to all ones
+     - the registers after the reset, the next zone whole from
+       ``tone_first``
+   * - ``forced_encoder_datapath``
+     - ``rst_core_n`` at 10 points over encoding, with ``param``,
+       ``u_source.word``, ``u_cc.history``, ``u_writer.word`` and
+       ``u_writer.write_data`` of ``u_encoder`` forced to all ones
+     - as ``forced_message_assembly``
+   * - ``forced_core_buffers``
+     - ``rst_core_n`` at 10 points over assembly and encoding, with a write
+       of all ones forced on ``u_msg_buf0``, ``u_ctc_buf`` and
+       ``u_coded_buf0`` at their current addresses
+     - as ``forced_message_assembly``
+   * - ``forced_zone_fields``
+     - ``rst_core_n`` in each of 5 core cycles about the zone start, with the
+       zone field registers of ``u_coded_reader`` (``zone_permbase`` to
+       ``zone_pilot_seed``) forced to all ones
+     - as ``forced_message_assembly``
+   * - ``forced_zone_sweep``
+     - each reset at 10 points over the zone sweep, with ``read_addr``,
+       ``carry_word``, the four ring words and ``lane_bits`` of
+       ``u_coded_reader``, the bank, address and tone outputs of lane 0 and
+       the address and tone of crossbar stage 0 forced to all ones
+     - as ``forced_message_assembly``
+   * - ``forced_coded_buffer_reads``
+     - each reset at 10 points over the zone sweep, with a read of the
+       complemented address forced on each coded buffer that the coded
+       reader owns
+     - as ``forced_message_assembly``
+   * - ``forced_bank_write_port``
+     - each reset at 10 points over the zone sweep, with a write of 0xFFFF
+       forced on port A of ``u_bank0`` at its held address
+     - as ``forced_message_assembly``
+   * - ``forced_bank_read_port``
+     - ``rst_core_n`` and ``rst_ifft_n`` in 12 cycles about tone 512 of
+       symbol 0, with a read of address 511 forced on port B of every bank
+     - as ``core_reset_tones``
+
+A forced register is held for one cycle of its clock from the edge at which
+the reset reaches it and then released. That edge is the first after the
+pin, and the third in ECO 1 for the zone sweep after ``rst_ifft_n`` and for
+the read side after ``rst_core_n``. An SRAM input is forced from the pin or
+the edge before, whichever is later, so that the macro takes the wrong
+access at that edge.
+``forced_request_fields`` forces no arbitrary value but the fault that the
+crossing allows. Clearing ``request_level`` and ``reg_ack`` can clock the
+gate of the request fields once at the pin while ``reg_req`` is high, and
+the fields then load what the host holds with ``reg_req``.
+
+The runs over a frame's way to the air first locate, on one frame, the core
+cycles after the last descriptor in which ``assembling``, ``encoding``,
+``zone_start`` or ``sweeping`` is high (1 to 39, 41 to 1,270, 1,272 and
+1,272 to 1,733), and spread the pins from two cycles ahead of the first to
+two after the last. After a core reset ``CONTROL`` and ``ZONE_COUNT`` read 0,
+and after ``rst_ifft_n`` ``CONTROL`` keeps its value. The next frame then
+arrives whole from ``tone_first``, with ``ZONE_INFO`` of its zone, the
+levels of ``STATUS`` at 0 and, after a core reset, ``ZONE_COUNT`` 1.
 
 The edge that counts a zone and the edge that takes a coded buffer are
 located first by reads of ``ZONE_COUNT`` and of ``ZONE_INFO``, which return
@@ -1367,26 +1432,26 @@ final netlist of ECO 1, zero-delay from a random two-state start, with
      - Runs
      - Time in the simulator
    * - A0
-     - 9 of 9 pass, 3 listed misses
-     - 89 s
+     - 18 of 18 pass, 3 listed misses
+     - 131 s
    * - A1
-     - 9 of 9 pass, 3 listed misses
-     - 100 s
+     - 18 of 18 pass, 3 listed misses
+     - 121 s
    * - B0
-     - 9 of 9 pass, 3 listed misses
-     - 158 s
+     - 18 of 18 pass, 3 listed misses
+     - 222 s
    * - ECO 1
-     - 9 of 9 pass
-     - 189 s
+     - 18 of 18 pass
+     - 238 s
 
 Not covered by the reset runs:
 
 * Frames with descriptors, and ``tone_ready`` patterns other than the pauses
   above.
-* Forced values in the request field registers, a bank write register and
-  the message and coded buffer paths. The request fields are read by the
-  core while an access is live, so a forced value there would change a
-  caught access.
+* Forced values in the lanes and crossbar stages other than the first, in
+  the crossbar queues, in banks other than ``u_bank0`` on port A, and in
+  ``u_msg_buf1``.
+* Request fields that load anything but the access that the host holds.
 * Any final netlist, until ECO 1's new layout is made.
 
 Project checks
