@@ -100,6 +100,51 @@ all four revisions (Riverside-DLMAP verification, section Reset runs).
      - pass
      - pass
      - pass
+   * - ``forced_request_fields``
+     - pass
+     - pass
+     - pass
+     - pass
+   * - ``forced_message_assembly``
+     - pass
+     - pass
+     - pass
+     - pass
+   * - ``forced_encoder_datapath``
+     - pass
+     - pass
+     - pass
+     - pass
+   * - ``forced_core_buffers``
+     - pass
+     - pass
+     - pass
+     - pass
+   * - ``forced_zone_fields``
+     - pass
+     - pass
+     - pass
+     - pass
+   * - ``forced_zone_sweep``
+     - pass
+     - pass
+     - pass
+     - pass
+   * - ``forced_coded_buffer_reads``
+     - pass
+     - pass
+     - pass
+     - pass
+   * - ``forced_bank_write_port``
+     - pass
+     - pass
+     - pass
+     - pass
+   * - ``forced_bank_read_port``
+     - pass
+     - pass
+     - pass
+     - pass
    * - ``hazard_zone_end``
      - listed miss
      - listed miss
@@ -146,6 +191,11 @@ catches the request level, and the run passes on ECO 1's RTL, as does
 ``reset_reg_commit`` with a ``BSID_LO`` write on all four revisions. Its
 pending row is gone.
 
-Not run: the forced runs on a netlist, forced values in the request fields,
-a bank write register and the message and coded buffer data registers, and
-descriptor traffic in the reset runs.
+Each held entry of the crossing list has a forced run, which forces a
+representative register or SRAM access of the entry at the edge at which
+the reset reaches it. With the same values forced and no reset behind them,
+each of these runs fails (for example ``zone 3 tone 552 got ffff expected
+0000`` for the bank write port), so each would see the fault that it
+models. Not run: the forced runs on a netlist, forced values in the other
+lanes, crossbar queues and the second message buffer, ``zone_fields`` under
+``rst_ifft_n``, and descriptor traffic in the reset runs.
