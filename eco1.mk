@@ -41,10 +41,11 @@ include eco/eco1_layout.mk
 .PHONY: eco1 eco1_checks eco1_equivalence eco1_floorplan_check eco1_spares_check eco1_scan_sim eco1_clock_tree_check \
 	eco1_reset_tree_check eco1_gate_enable_check eco1_xcheck eco1_gating eco1_layout_signoff
 
-# ECO 1 on B0's routed database, with its checks
-eco1: eco1_layout eco1_checks
+# ECO 1 on B0's routed database, with its checks. its directed reset runs on the final netlist take about a quarter
+# of an hour, so make signoff plays them and CI does not
+eco1: eco1_layout eco1_checks eco1_benches_final
 eco1_checks: eco1_floorplan_check eco1_spares_check eco1_scan_sim eco1_clock_tree_check eco1_reset_tree_check \
-	eco1_gate_enable_check eco1_xcheck eco1_benches eco1_benches_final eco1_lockstep eco1_equivalence
+	eco1_gate_enable_check eco1_xcheck eco1_benches eco1_lockstep eco1_equivalence
 
 # the changed RTL against its synthesis, then the final netlist against that synthesis, whose registers carry the
 # same names as the patch's flops

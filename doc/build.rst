@@ -145,7 +145,8 @@ Sign-off and releases
 ``make signoff`` rebuilds all four revisions, runs every own check on each
 and the whole sign-off command on each, with the gating reports of B0 and
 ECO 1, the reset-domain crossing check and the reset runs of all four with
-ECO 1's sweeps on its final netlist (about 11 minutes, kept out of CI), then
+ECO 1's reset sweeps and directed reset runs on its final netlist (about 11
+and 16 minutes, kept out of CI), then
 both current density checks on each and their bad-input runs, and fails if
 any fails. A release runs it as ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean clone with an empty build folder, and
