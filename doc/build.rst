@@ -135,9 +135,14 @@ serial within its own build folder.
        the gating report, both current density checks with their bad-input
        runs, and on B0 and ECO 1 the reset-domain crossing check
 
-CI took 1,789 s on a clean clone of commit a1d8210 alone on the machine
-(run release-1.4), against 1,737 s before the current density checks and
-929 s for release 1.2 without ECO 1 (run release-1.3).
+CI took 3,810 s on a clean clone of commit d3c9507, alone on the machine
+for its first 47 minutes and beside the start of a release build for the
+rest (run release-1.6). The three lanes ended after about 56 minutes, B0 and
+ECO 1 last, and the view checks took the other 11. ECO 1's directed reset
+runs on the final netlist, the slowest part of its lane (970 s for
+``eco1_zone_abandon`` in a run of the same layout), are since left to ``make
+signoff``. Earlier figures: 1,789 s alone for release 1.4 (run release-1.4)
+and 929 s for release 1.2 without ECO 1 (run release-1.3).
 
 Sign-off and releases
 ---------------------
