@@ -657,15 +657,16 @@ Outcome of a transfer that a reset interrupts:
   In A0, A1 and B0 the zone being sent stops at once, and ``tone_valid``
   falls with the pin. In ECO 1 ``tone_valid`` falls after the second rising
   ``clk_ifft`` edge, so the IFFT can take a tone at the first two edges, and
-  each tone it takes is a whole tone of the zone in progress, in order. In
-  both, no ``tone_last`` follows, and the next tone stream starts with
+  each tone it takes is a whole tone of the zone in progress, in order, the
+  zone's last with ``tone_last`` among them if it comes then. In both, no
+  ``tone_last`` follows after that, and the next tone stream starts with
   ``tone_first`` at the next zone. Every register returns to its reset
   value. ``desc_ready`` is low for the length of the reset.
 * ``rst_ifft_n`` alone: the tone stream stops at once. In the core the zone
   being swept is abandoned and its coded buffer freed, so that frame is lost.
   In ECO 1 the sweep runs on to the third rising ``clk_core`` edge, so a zone
-  whose sweep ends by that edge is counted and loads its figures, and a
-  coded buffer that the sweep takes by then is freed as well. Message
+  whose sweep ends at or before that edge is counted and loads its figures,
+  and a coded buffer that the sweep takes at or before it is freed as well. Message
   buffers, the encoder and the registers keep their state, with two
   exceptions. ``HANDOFF_MAX`` reads 0, because the crossbar that holds it is
   reset, and ``STATUS.sweeping`` falls. ``ZONE_CYCLES``,
@@ -704,9 +705,10 @@ access that a reset interrupts ends as follows.
    * - ``rst_core_n``
      - ``reg_ack`` still 0, ECO 1, the core's acknowledge already raised
        and taken by the register side by its second edge
-     - ``reg_ack`` rises. A read returns the register's value at the core
-       edge that performed it. A write is undone by the reset, so the
-       register reads its reset value.
+     - ``reg_ack`` rises, within three ``clk_reg`` cycles of the pin. A
+       read returns the register's value at the core edge that performed
+       it. A write is undone by the reset, so the register reads its reset
+       value.
    * - ``rst_core_n``
      - ``reg_ack`` still 0, ECO 1, any other
      - As in A0, A1 and B0.
