@@ -369,3 +369,15 @@ record check compares.
      - 0
      - 2,219,202
      - ``eco1-resets.rst``
+   * - release-1.6
+     - 5bc1568
+     - clean clone, A0, A1, B0 and ECO 1 with its reset stages, release
+       sign-off PASS, the reset-domain crossing check and the reset runs on
+       all four, both current density checks, make handoff
+     - +0.408 (A0, A1), +0.099 (B0, ECO 1)
+     - 0.00
+     - +0.054 (A0, A1), +0.099 (B0), +0.056 (ECO 1)
+     - 0 (A0), 4 edges (B0)
+     - 0
+     - final DEF of A0, A1 and B0 equal to release 1.5
+     - ``release-1.6.rst``
