@@ -11,7 +11,7 @@ check on each, the reset-domain crossing check, the reset runs on the RTL of
 all four and ECO 1's sweeps on its final netlist, the sign-off command with
 ``--release`` on all four configurations, and both current density checks
 with their bad-input runs. It exited 0 after 7,853 s.
-``make -j3 handoff`` then wrote and checked the views of all four (section
+``make -j3 handoff`` then started on the views of all four (section
 Hand-off).
 
 .. code-block:: text
@@ -126,7 +126,9 @@ Hand-off
 ``make -j3 handoff`` on the same build writes GDS, netlist, LEF, SDC, SPEF,
 the timing views of both modes and the power table of every revision, then
 checks the antenna figures of the four LEF views, the small top's antenna
-run and all 24 timing views. HANDOFF_RESULT
+run and all 24 timing views. It was still writing the views of A1 and B0
+when this record was made, with A0's done, so its outcome is not recorded
+here and ECO 1's power of each corner is not yet remade.
 
 CI
 --
