@@ -1452,7 +1452,10 @@ Not covered by the reset runs:
   the crossbar queues, in banks other than ``u_bank0`` on port A, and in
   ``u_msg_buf1``.
 * Request fields that load anything but the access that the host holds.
-* Any final netlist, until ECO 1's new layout is made.
+* The forced runs on a final netlist. ECO 1's final netlist plays
+  ``reset_reg_commit``, ``core_reset_access`` and ``ifft_reset_zone_end``,
+  which pass (649 s for the zone end sweep), and the netlists of A0, A1 and
+  B0 play none of the reset runs.
 
 Project checks
 --------------
