@@ -220,7 +220,8 @@ Power by corner
 
 The tables give the workload's power at each corner, from sign-off's power
 and IR checks run at that corner with its Liberty files and extracted
-parasitics (run power-corners). The activity is the same at every corner,
+parasitics (run power-corners, and release 1.6 for ECO 1 with its reset
+stages). The activity is the same at every corner,
 because the workload is simulated without cell delays, and glitch power is
 left out. The block has one supply, so ``VDD`` and ``VSS`` each carry the
 total power over the corner's supply voltage, and with the clocks stopped
@@ -377,33 +378,33 @@ revision. ``make power_corners`` writes each table as
      - Static drop (%)
    * - ``slow_1p08V_125C``
      - 1.08
-     - 5.18
-     - 2.88
+     - 5.19
+     - 2.89
      - 0.075
-     - 8.14
-     - 0.896
-     - 7.54
+     - 8.16
+     - 0.897
+     - 7.55
      - 69.1
      - 0.08
    * - ``typ_1p20V_25C``
      - 1.20
-     - 6.34
-     - 3.39
+     - 6.35
+     - 3.40
      - 0.016
-     - 9.75
+     - 9.77
      - 0.994
-     - 8.12
+     - 8.14
      - 13.6
      - 0.08
    * - ``fast_1p32V_m40C``
      - 1.32
-     - 7.89
-     - 3.92
+     - 7.91
+     - 3.93
      - 0.037
-     - 11.85
+     - 11.88
      - 1.308
-     - 8.98
-     - 28.1
+     - 9.00
+     - 28.2
      - 0.08
 
 Not analysed

@@ -11,8 +11,8 @@ check on each, the reset-domain crossing check, the reset runs on the RTL of
 all four and ECO 1's sweeps on its final netlist, the sign-off command with
 ``--release`` on all four configurations, and both current density checks
 with their bad-input runs. It exited 0 after 7,853 s.
-``make -j3 handoff`` then started on the views of all four (section
-Hand-off).
+``make -j3 handoff`` then wrote and checked every view of all four and
+exited 0 after 2,426 s.
 
 .. code-block:: text
 
@@ -100,6 +100,9 @@ grid's worst current density is 0.126 of its limit against 0.127.
    * - power on the workload, typical
      - 9.75 mW
      - 9.77 mW
+   * - power by corner (slow, typical, fast)
+     - 8.14, 9.75, 11.85 mW
+     - 8.16, 9.77, 11.88 mW
    * - scan chains
      - chain 4 718 to 735
      - chain 4 718 to 735, chains 5, 14 and 15 one longer
@@ -126,9 +129,19 @@ Hand-off
 ``make -j3 handoff`` on the same build writes GDS, netlist, LEF, SDC, SPEF,
 the timing views of both modes and the power table of every revision, then
 checks the antenna figures of the four LEF views, the small top's antenna
-run and all 24 timing views. It was still writing the views of A1 and B0
-when this record was made, with A0's done, so its outcome is not recorded
-here and ECO 1's power of each corner is not yet remade.
+run and all 24 timing views.
+
+.. code-block:: text
+
+   a0: abstract antenna check: PASS on 203 signal pins     (and a1, b0, eco1)
+   antenna nets violated: 1 (with the gate area), 0 (without)     (antenna_top)
+   worst difference 3.5 ps, tolerance 5.0 ps                       (24 timing views)
+   eco1: slow 8.155, typical 9.769, fast 11.875 mW; grid at the fast corner 0.144 of its limit
+
+ECO 1's power rises by 0.02 mW at each corner against release 1.5 (8.14,
+9.75 and 11.85 mW), and its grid current density at the fast corner is
+0.144 of the limit against 0.145. The views of A0, A1 and B0 come from
+layouts equal to release 1.5's.
 
 CI
 --
