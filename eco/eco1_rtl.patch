@@ -1,3 +1,58 @@
+diff -ruN a/rtl/desc_in.sv b/rtl/desc_in.sv
+--- a/rtl/desc_in.sv
++++ b/rtl/desc_in.sv
+@@ -6,6 +6,7 @@
+   output logic        desc_ready,
+   input  logic [63:0] desc_data,
+   input  logic        desc_last,
++  input  logic        frame_queued,
+   output logic        out_valid,
+   input  logic        out_ready,
+   output logic [63:0] out_data,
+@@ -29,6 +30,9 @@
+   logic        clk_skid_valid;
+   logic        clk_ready;
+   logic        clk_move;
++  logic [3:0]  open_frames;
++  logic        skid_open;
++  logic [64:0] entry_word;
+ 
+   assign accept = desc_valid & desc_ready;
+   assign pop = out_valid & out_ready;
+@@ -65,6 +69,24 @@
+     end
+   end
+ 
++  // frames that await descriptors on the link: queued by a strobe, ended by
++  // their word with desc_last. The word in the skid register moved in the
++  // port cycle of the strobe that frame_queued shows, so a frame queued in
++  // this cycle is open for it. At most eight frames are queued.
++  assign skid_open = open_frames != 4'd0 || frame_queued;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      open_frames <= '0;
++    end else begin
++      open_frames <= open_frames + 4'(frame_queued) - 4'(skid_valid & skid_word[64] & skid_open);
++    end
++  end
++
++  // a word that moved with no frame open enters the fifo as a word of kind
++  // 00 without desc_last, which the assembler takes with no effect
++  assign entry_word = {skid_word[64] & skid_open, skid_word[63:62] & {2{skid_open}}, skid_word[61:0]};
++
+   // fifo
+   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+     clock_gate u_gate_entry (
+@@ -77,7 +99,7 @@
+     logic [64:0] word;
+ 
+     always_ff @(posedge entry_clk[i]) begin
+-      word <= skid_word;
++      word <= entry_word;
+     end
+ 
+     assign entry[i] = word;
 diff -ruN a/rtl/dlmap.sv b/rtl/dlmap.sv
 --- a/rtl/dlmap.sv
 +++ b/rtl/dlmap.sv
@@ -47,7 +102,31 @@ diff -ruN a/rtl/dlmap.sv b/rtl/dlmap.sv
  
    // scan chains are stitched in layout
    assign scan_out = '0;
-@@ -616,6 +624,7 @@
+@@ -178,6 +186,7 @@
+   logic        desc_out_ready;
+   logic [63:0] desc_out_data;
+   logic        desc_out_last;
++  logic        frame_queued;
+ 
+   desc_in u_desc_in (
+     .clk        (clk_core),
+@@ -187,6 +196,7 @@
+     .desc_ready (desc_ready),
+     .desc_data  (desc_data),
+     .desc_last  (desc_last),
++    .frame_queued (frame_queued),
+     .out_valid  (desc_out_valid),
+     .out_ready  (desc_out_ready),
+     .out_data   (desc_out_data),
+@@ -263,6 +273,7 @@
+     .msg_ul_bytes1       (msg_ul_bytes1),
+     .frame_accept        (frame_accept),
+     .frame_drop          (frame_drop),
++    .frame_queued        (frame_queued),
+     .desc_unknown        (desc_unknown),
+     .assembling          (assembling),
+     .msg_overflow        (msg_overflow)
+@@ -616,6 +627,7 @@
    read_side u_read_side (
      .clk             (clk_ifft),
      .rst_n           (rst_ifft_zone_sync_n),
@@ -55,6 +134,106 @@ diff -ruN a/rtl/dlmap.sv b/rtl/dlmap.sv
      .scan_en         (scan_en),
      .sym_wr_ptr_gray (sym_wr_ptr_gray),
      .bank_rdata      (bank_rdata),
+diff -ruN a/rtl/lane.sv b/rtl/lane.sv
+--- a/rtl/lane.sv
++++ b/rtl/lane.sv
+@@ -35,12 +35,6 @@
+   localparam bit UPPER_PILOT = LANE_INDEX % 2 == 1;
+ 
+   // per-lane constant tables, padded to a power of two so that no index passes the end
+-  function automatic logic [31:0][5:0] rotations();
+-    for (int permbase = 0; permbase < 32; permbase++) begin
+-      rotations[permbase] = 6'(13 * permbase % 60);
+-    end
+-  endfunction
+-
+   function automatic logic [31:0][2:0] remainders6();
+     for (int permbase = 0; permbase < 32; permbase++) begin
+       remainders6[permbase] = 3'(permbase % 6);
+@@ -114,7 +108,6 @@
+     end
+   endfunction
+ 
+-  localparam logic [31:0][5:0] ROTATION = rotations();
+   localparam logic [31:0][2:0] PERMBASE_MOD6 = remainders6();
+   localparam logic [7:0][4:0] NK_START = nk_starts();
+   localparam logic [7:0][2:0] BASE_START6 = base_starts(6);
+@@ -129,7 +122,6 @@
+   localparam logic [2**PILOT_WIDTH-1:0][10:0] PILOT_MASK_ODD = pilot_masks(1'b1);
+ 
+   // zone constants
+-  logic [5:0] zone_rotation;
+   logic [2:0] zone_permbase_mod6;
+   logic       first_symbol_odd;
+ 
+@@ -146,11 +138,9 @@
+ 
+   always_ff @(posedge clk_zone or negedge rst_n) begin
+     if (!rst_n) begin
+-      zone_rotation <= '0;
+       zone_permbase_mod6 <= '0;
+       first_symbol_odd <= 1'b0;
+     end else begin
+-      zone_rotation <= ROTATION[zone_permbase];
+       zone_permbase_mod6 <= PERMBASE_MOD6[zone_permbase];
+       first_symbol_odd <= zone_first_symbol_odd;
+     end
+@@ -328,15 +318,14 @@
+     s1_pilot <= s0_pilot;
+     s1_allocated <= allocated;
+     s1_control <= control;
+-    // pilots bring their physical cluster and skip the renumbering
++    // the physical cluster: a pilot's own, or the inverse renumbering of a data tone's
++    // logical cluster, which takes no offset of DL_PermBase in the first DL zone
+     s1_cluster <= s0_pilot ? pilot_cluster : renumbered;
+     s1_data_index <= data_index;
+     s1_pilot_group <= s0_pilot_group;
+   end
+ 
+-  // S1 to S2: physical cluster, offset and pilot sign
+-  logic [6:0]  cluster_difference;
+-  logic [5:0]  physical_cluster;
++  // S1 to S2: offset and pilot sign
+   logic [3:0]  data_offset;
+   logic [3:0]  pilot_offset;
+   logic [1:0]  segment_code;
+@@ -344,8 +333,6 @@
+   logic [10:0] pilot_taps;
+   logic        pilot_sign;
+ 
+-  assign cluster_difference = {1'b0, s1_cluster} - {1'b0, zone_rotation};
+-  assign physical_cluster = cluster_difference[6] ? 6'(cluster_difference + 7'd60) : cluster_difference[5:0];
+   assign data_offset = pilot_odd ? ODD_DATA_OFFSET[s1_data_index] : EVEN_DATA_OFFSET[s1_data_index];
+   assign pilot_offset = pilot_odd ? PILOT_OFFSET_ODD[UPPER_PILOT] : PILOT_OFFSET_EVEN[UPPER_PILOT];
+ 
+@@ -377,7 +364,7 @@
+     s2_pilot <= s1_pilot;
+     s2_allocated <= s1_allocated;
+     s2_control <= s1_control;
+-    s2_cluster <= s1_pilot ? s1_cluster : physical_cluster;
++    s2_cluster <= s1_cluster;
+     s2_offset <= s1_pilot ? pilot_offset : data_offset;
+     s2_pilot_sign <= pilot_sign;
+   end
+diff -ruN a/rtl/msg_asm.sv b/rtl/msg_asm.sv
+--- a/rtl/msg_asm.sv
++++ b/rtl/msg_asm.sv
+@@ -44,6 +44,7 @@
+   output logic [9:0]  msg_ul_bytes1,
+   output logic        frame_accept,
+   output logic        frame_drop,
++  output logic        frame_queued,
+   output logic        desc_unknown,
+   output logic        assembling,
+   (* keep *) output logic msg_overflow
+@@ -189,6 +190,7 @@
+   assign queue_push = open_frame & ~queue_full;
+   assign frame_accept = queue_push & ~taken[next_buffer];
+   assign frame_drop = open_frame & ~frame_accept;
++  assign frame_queued = queue_push;
+   assign capture[0] = frame_accept & ~next_buffer;
+   assign capture[1] = frame_accept & next_buffer;
+   assign finished[0] = (state == DONE) & ~work_buffer;
 diff -ruN a/rtl/read_side.sv b/rtl/read_side.sv
 --- a/rtl/read_side.sv
 +++ b/rtl/read_side.sv
