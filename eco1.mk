@@ -118,11 +118,14 @@ eco1_report: $(ECO1)/final/dlmap.gds
 	python3 eco/eco1_report.py $(B0)/final/dlmap.def $(ECO1)/final/dlmap.def --removed-fill $(ECO1)/final/removed_fill.txt \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --out $(ECO1)/final/touched
 
-# every run of the ECO 1 testbenches but its own new runs, with the B0 RTL beside the ECO 1 RTL, every output
-# compared after each clock edge, with the read data of ID and 0x16 excused
+# every run of the ECO 1 testbenches but those that the list leaves out, with the B0 RTL beside the ECO 1 RTL,
+# every output compared after each clock edge, with the read data of ID and 0x16 excused
+ECO1_LOCKSTEP_LEFT_OUT ?= eco/eco1_lockstep.toml
+
 eco1_lockstep: eco1_source
 	python3 checks/lockstep.py --a1 $(B0)/design.json --b0 $(ECO1)/design.json --config signoff/dlmap_b0_eco1.toml \
-	  --excuse-read 00 --excuse-read 16 --excuse-resets --skip 'eco1_*' --work $(ECO1)/lockstep -- $(call simulate,{files},{top},1)
+	  --excuse-read 00 --excuse-read 16 --excuse-resets --leave-out $(ECO1_LOCKSTEP_LEFT_OUT) --work $(ECO1)/lockstep \
+	  -- $(call simulate,{files},{top},1)
 
 # the cells that ECO 1 added, lit among B0's cells beside u_regs; save_image highlights only with the GUI open
 .PHONY: eco1_picture

@@ -25,17 +25,20 @@ reset_plusargs = $(foreach test,$(RESET_TESTS),"+test=$(test)",)
 .PHONY: reset_runs reset_runs_a0 reset_runs_a1 reset_runs_b0 reset_runs_eco1 reset_runs_eco1_final reset_sources
 
 # a revision's copy: its sources with the reset testbench, its design file, the expected tones and the configuration
-# that the bench player reads
+# that the bench player reads. the revision's source stamp is taken too, since a change of its model alone leaves
+# the design file as it was
 define reset_copy
 $(BUILD)/stamps/reset_source_$(1).sum: FORCE | $(reset_source_$(1))
-	@$$(call fingerprint,$(reset_source_$(1)) $(RESET_PATCH) eco/a1_design.py reset_runs.mk)
+	@$$(call fingerprint,$(reset_source_$(1)) $$(wildcard $(BUILD)/stamps/$(1)_source.sum) $(RESET_PATCH) eco/a1_design.py \
+	  reset_runs.mk)
 
 $(RESET_RUNS)/$(1)/reset_runs.toml: $(BUILD)/stamps/reset_source_$(1).sum
 	rm -rf $(RESET_RUNS)/$(1)
 	mkdir -p $(RESET_RUNS)/$(1)/src
 	$(if $(filter a0,$(1)),cp --parents $(A1_COPIED) $(RESET_RUNS)/$(1)/src,cp -r $(BUILD)/$(1)/src/. $(RESET_RUNS)/$(1)/src/)
 	patch -d $(RESET_RUNS)/$(1)/src -p1 --fuzz=0 --no-backup-if-mismatch < $(RESET_PATCH)
-	python3 $(RESET_RUNS)/$(1)/src/model/gen_reset_zone.py --out $(RESET_RUNS)/$(1)/src/tests/reset_runs/tones.hex
+	python3 $(RESET_RUNS)/$(1)/src/model/gen_reset_zone.py --out $(RESET_RUNS)/$(1)/src/tests/reset_runs/tones.hex \
+	  $(if $(filter eco1,$(1)),--revision ECO1)
 	$(if $(filter a0,$(1)),python3 eco/a1_design.py design.json $(RESET_RUNS)/$(1)/src $(A1_FOLDERS),\
 	  sed 's#"$(BUILD)/$(1)/src/#"$(RESET_RUNS)/$(1)/src/#' $(BUILD)/$(1)/design.json) > $(RESET_RUNS)/$(1)/design.json
 	grep -q '"$(RESET_RUNS)/$(1)/src/rtl/dlmap.sv"' $(RESET_RUNS)/$(1)/design.json

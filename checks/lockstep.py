@@ -5,10 +5,12 @@ the same inputs, and compare every output port of the two after each edge of eve
 The simulator command follows '--', with {files} for the file list that this script writes and {top} for the
 harness's top module; a run's plusargs are appended to it. Each run must end with the line BENCH PASS and report
 at least one check and no mismatch.
+
+--leave-out names a TOML file whose [[left_out]] entries each give a reason and the runs it keeps out of the
+comparison, as TOP:+test=NAME. Every run it names must be a run of the configuration.
 """
 
 import argparse
-import fnmatch
 import json
 import os
 import re
@@ -141,6 +143,34 @@ def bench_runs(design, config_path):
     return found
 
 
+def left_out_runs(path, runs):
+    """{(top, plusarg): [reason, ...]} of the runs that the list at path leaves out, each among runs."""
+    try:
+        groups = tomllib.loads(resolve(path).read_text()).get("left_out", [])
+    except tomllib.TOMLDecodeError as error:
+        raise SystemExit(f"FAIL: {path}: {error}")
+    if not groups:
+        raise SystemExit(f"FAIL: {path} has no [[left_out]] entry")
+    left_out = {}
+    for number, group in enumerate(groups, 1):
+        reason = group.get("reason")
+        names = group.get("runs")
+        if not isinstance(reason, str) or not reason.strip() or not isinstance(names, list) or not names:
+            raise SystemExit(f"FAIL: {path}: entry {number} needs a reason and a list of runs")
+        for name in names:
+            top, separator, plusarg = name.partition(":") if isinstance(name, str) else ("", "", "")
+            if not separator or not plusarg.startswith("+test="):
+                raise SystemExit(f"FAIL: {path}: entry {number}: {name!r} is not TOP:+test=NAME")
+            if (top, plusarg) not in runs:
+                raise SystemExit(f"FAIL: {path}: entry {number} leaves out {name}, "
+                                 "which is no run of the configuration")
+            reasons = left_out.setdefault((top, plusarg), [])
+            if reason in reasons:
+                raise SystemExit(f"FAIL: {path}: entry {number} names {name} twice")
+            reasons.append(reason)
+    return left_out
+
+
 def play(line, log):
     start = time.time()
     try:
@@ -186,8 +216,7 @@ def main():
                         help="register address whose read data may differ, up to four")
     parser.add_argument("--excuse-resets", action="store_true",
                         help="excuse the port cycles after rst_core_n that the second design may give differently")
-    parser.add_argument("--skip", action="append", default=[], metavar="PATTERN",
-                        help="runs left out, by the test name of their plusarg (shell pattern)")
+    parser.add_argument("--leave-out", metavar="FILE", help="TOML list of the runs left out, with their reasons")
     parser.add_argument("command", nargs=argparse.REMAINDER, help="-- simulator command with {files} and {top}")
     args = parser.parse_args()
     if len(args.excuse_read) > 4:
@@ -225,8 +254,11 @@ def main():
     print(f"compared outputs: {', '.join(outputs)}")
 
     # file lists and runs
+    benches = bench_runs(b0_design, args.config)
+    every_run = {(top, plusarg) for top, _, plusargs, _ in benches for plusarg in plusargs}
+    left_out = left_out_runs(args.leave_out, every_run) if args.leave_out else {}
     runs = []
-    for number, (top, files, plusargs, timescale) in enumerate(bench_runs(b0_design, args.config), 1):
+    for number, (top, files, plusargs, timescale) in enumerate(benches, 1):
         bench_files = [resolve(name) for name in files]
         listing = work / f"bench{number}.{top}.f"
         listing.write_text("\n".join(["+define+FUNCTIONAL", f"+define+LOCKSTEP_BENCH={top}",
@@ -234,9 +266,8 @@ def main():
                                      + [str(path) for path in models + b0_files + bench_files + copies]
                                      + [str(harness)]) + "\n")
         for plusarg in plusargs:
-            test = plusarg.removeprefix("+test=")
-            if any(fnmatch.fnmatchcase(test, pattern) for pattern in args.skip):
-                print(f"left out: {top} {plusarg}")
+            if (top, plusarg) in left_out:
+                print(f"left out: {top} {plusarg}: {'; '.join(left_out[top, plusarg])}")
                 continue
             name = plusarg.replace("+", "").replace("=", "_").replace(" ", "_")
             line = [word.replace("{files}", str(listing)).replace("{top}", HARNESS_TOP) for word in command]
@@ -276,6 +307,8 @@ def main():
 
     for failure in failures:
         print(f"FAIL: {failure}")
+    if left_out:
+        print(f"{len(left_out)} of {len(every_run)} runs left out by {args.leave_out}")
     print(f"{len(runs) - len(failures)} of {len(runs)} runs passed, {total_checks} checks, "
           f"{total_mismatches} mismatches{f', {total_excused} excused' if excuses else ''}"
           f"{f', {total_reset_excused} excused after rst_core_n' if args.excuse_resets else ''}, "

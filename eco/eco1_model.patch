@@ -23,7 +23,7 @@ diff -ruN a/model/dlmap_model/block.py b/model/dlmap_model/block.py
 +
 +# The model does not replay the crossbar queues, so a zone's total is known only where it has been
 +# measured: lanes, permbase and pilot parity of symbol 0 (first_symbol bit 0 from A1 on). The entry
-+# is the last zone of the workload run.
++# is the last zone of the workload run, as ECO 1's RTL reads it at the end of that run.
 +ZONE_TOTALS = {
 +    (8, 29, 1): 448,
 +}
@@ -166,6 +166,40 @@ diff -ruN a/model/dlmap_model/block.py b/model/dlmap_model/block.py
          else:
              self.reset_core()
              self.count_sure = True
+diff -ruN a/model/dlmap_model/pusc.py b/model/dlmap_model/pusc.py
+--- a/model/dlmap_model/pusc.py
++++ b/model/dlmap_model/pusc.py
+@@ -42,7 +42,11 @@
+     return FIRST_USED + CLUSTER_WIDTH * physical_cluster + offset + (1 if physical_cluster >= 30 else 0)
+ 
+ 
+-def physical_cluster(logical_cluster, permbase):
++def physical_cluster(logical_cluster, permbase, revision="A0"):
++    # the block's zone is the first DL zone, which the standard renumbers without the offset of
++    # 13*DL_PermBase. A0, A1 and B0 still subtract it
++    if revision == "ECO1":
++        return RENUMBERING_INVERSE[logical_cluster]
+     return (RENUMBERING_INVERSE[logical_cluster] - 13 * permbase) % CLUSTERS
+ 
+ 
+@@ -53,7 +57,7 @@
+     raise ValueError(f"subchannel {subchannel} out of range")
+ 
+ 
+-def data_subcarrier(subchannel, k, permbase, pilot_odd):
++def data_subcarrier(subchannel, k, permbase, pilot_odd, revision="A0"):
+     first, nsub, first_cluster = major_group(subchannel)
+     u = subchannel - first
+     base = PERMUTATION_BASE6 if nsub == 6 else PERMUTATION_BASE4
+@@ -62,7 +66,7 @@
+     d = nsub * nk + (ps + permbase) % nsub
+     logical = first_cluster + d // 12
+     offset = data_offsets(pilot_odd)[d % 12]
+-    return cluster_subcarrier(physical_cluster(logical, permbase), offset)
++    return cluster_subcarrier(physical_cluster(logical, permbase, revision), offset)
+ 
+ 
+ def pilot_subcarriers(pilot_odd):
 diff -ruN a/model/dlmap_model/zone.py b/model/dlmap_model/zone.py
 --- a/model/dlmap_model/zone.py
 +++ b/model/dlmap_model/zone.py
@@ -178,10 +212,36 @@ diff -ruN a/model/dlmap_model/zone.py b/model/dlmap_model/zone.py
          return (first_symbol + symbol) % 2
      return symbol % 2
  
+@@ -76,7 +76,7 @@
+         for q in range(720):
+             s, k = divmod(q, 24)
+             slot = 30 * (t // 2) + s
+-            subcarrier = pusc.data_subcarrier(s, k, ctx.permbase, pilot_odd)
++            subcarrier = pusc.data_subcarrier(s, k, ctx.permbase, pilot_odd, revision)
+             bits = zone.slots[slot]
+             if bits is None:
+                 issued.append((t, subcarrier, 0, False))
+@@ -97,14 +97,14 @@
+     return stream
+ 
+ 
+-def issue_order(permbase, pilot_odd_of_symbol):
++def issue_order(permbase, pilot_odd_of_symbol, revision="A0"):
+     order = []
+     for t in range(SYMBOLS):
+         pilot_odd = pilot_odd_of_symbol[t]
+         pilots = pusc.pilot_subcarriers(pilot_odd)
+         for q in range(840):
+             if q < 720:
+-                order.append((t, pusc.data_subcarrier(q // 24, q % 24, permbase, pilot_odd), True))
++                order.append((t, pusc.data_subcarrier(q // 24, q % 24, permbase, pilot_odd, revision), True))
+             else:
+                 order.append((t, pilots[q - 720], False))
+     return order
 diff -ruN a/model/gen_cases_eco1.py b/model/gen_cases_eco1.py
 --- a/model/gen_cases_eco1.py
 +++ b/model/gen_cases_eco1.py
-@@ -0,0 +1,154 @@
+@@ -0,0 +1,173 @@
 +#!/usr/bin/env python3
 +"""Writes the top-level runs at ECO 1 of revision B0: the runs of gen_cases_a1.py and the ECO 1 runs."""
 +
@@ -193,13 +253,17 @@ diff -ruN a/model/gen_cases_eco1.py b/model/gen_cases_eco1.py
 +
 +import gen_cases  # noqa: E402
 +import gen_cases_a1  # noqa: E402
-+from dlmap_model import block  # noqa: E402
-+from dlmap_model.block import ID, STATUS, ZONE_COUNT, ZONE_LIMIT, ZONE_TOTAL_CYCLES  # noqa: E402
++from dlmap_model import block, mac  # noqa: E402
++from dlmap_model.block import (  # noqa: E402
++    CONTROL, FRAME_CTX, ID, PILOT_SEED, STATUS, ZONE_COUNT, ZONE_INFO, ZONE_LIMIT, ZONE_TOTAL_CYCLES,
++)
 +from gen_cases import CODE_GAP, Run  # noqa: E402
 +
 +REVISION = "ECO1"
 +
-+# the last zone of the workload run, 448 core cycles from its first issue group to its last
++# the last zone of the workload run, 448 core cycles from its first issue group to its last. The figure
++# is ZONE_TOTAL_CYCLES of ECO 1's RTL at the end of run workload, with the clusters renumbered
++# without the offset of DL_PermBase
 +TIMED_ZONE = dict(dl=0, ul=0, dlmap_ctc=1, dlmap_rep=2, cb_ctc=0, cb_rep=3, cb_qam16=0, cb_boost=7, permbase=29,
 +                  first_symbol=15)
 +TIMED_TOTAL = 448
@@ -300,10 +364,25 @@ diff -ruN a/model/gen_cases_eco1.py b/model/gen_cases_eco1.py
 +    return run
 +
 +
++def eco1_renumbering(lanes):
++    run = Run(33)
++    run.write(CONTROL, 1)
++    run.write(PILOT_SEED, 0)
++    run.write(FRAME_CTX, mac.FrameContext(permbase=30).register_value())
++    run.add(block.FRAME_STROBE)
++    run.descriptors([run.dl_ie() for _ in range(2)] + [run.ul_ie() for _ in range(2)])
++    run.wait_sent(0)
++    run.read(ZONE_INFO)
++    run.read(ZONE_COUNT)
++    run.finish()
++    return run
++
++
 +RUNS = dict(gen_cases_a1.RUNS)
 +RUNS.update({
 +    "eco1_limits": eco1_limits,
 +    "eco1_resets": eco1_resets,
++    "eco1_renumbering": eco1_renumbering,
 +})
 +
 +
@@ -336,10 +415,61 @@ diff -ruN a/model/gen_cases_eco1.py b/model/gen_cases_eco1.py
 +
 +if __name__ == "__main__":
 +    main()
+diff -ruN a/model/tests/test_descriptor_link.py b/model/tests/test_descriptor_link.py
+--- a/model/tests/test_descriptor_link.py
++++ b/model/tests/test_descriptor_link.py
+@@ -0,0 +1,47 @@
++from dlmap_model import block, mac
++
++DL_IE = (1 << 62) | 0x1
++UL_IE = (2 << 62) | 0x2
++RESERVED = (3 << 62) | 0x3
++
++
++def word(value, last=False):
++    return (block.DESCRIPTOR, int(last), value >> 32, value & 0xFFFFFFFF)
++
++
++def strobe(permbase):
++    return [(block.REG_WRITE, block.FRAME_CTX, 0, mac.FrameContext(permbase=permbase).register_value()),
++            (block.FRAME_STROBE, 0, 0, 0)]
++
++
++def frames(events):
++    """(permbase, DL-MAP IEs, UL-MAP IEs) of every zone, and STATUS after the run."""
++    events = [(block.REG_WRITE, block.CONTROL, 0, 1)] + events
++    events += [(block.WAIT_SENT, 0, 0, 0), (block.WAIT_IDLE, 0, 0, 0), (block.REG_READ, block.STATUS, 0xFFFFFFFF, 0)]
++    out, model = block.run(events, 8, "ECO1")
++    zones = [(frame.message.ctx.permbase, frame.message.dl_ies, frame.message.ul_ies) for frame in model.listed]
++    return zones, out[-1][3]
++
++
++def test_words_after_an_ignored_strobe_are_discarded():
++    events = [(block.REG_WRITE, block.CONTROL, 0, 0)] + strobe(1) + [word(DL_IE), word(RESERVED), word(UL_IE, True)]
++    events += [(block.REG_WRITE, block.CONTROL, 0, 1)] + strobe(2) + [word(UL_IE, True)]
++    assert frames(events) == ([(2, [], [0x2])], 0)
++
++
++def test_stray_words_between_frames_are_discarded():
++    events = strobe(1) + [word(DL_IE, True)] + [word(UL_IE), word(RESERVED), word(DL_IE, True)]
++    events += strobe(2) + [word(UL_IE, True)]
++    assert frames(events) == ([(1, [0x1], []), (2, [], [0x2])], 0)
++
++
++def test_word_ahead_of_its_strobe_is_discarded():
++    events = [word(DL_IE, True)] + strobe(3) + [word(UL_IE, True)]
++    assert frames(events) == ([(3, [], [0x2])], 0)
++
++
++def test_word_with_its_strobe_joins_the_oldest_open_frame():
++    # a word played after a strobe stands for one that moves in the strobe's cycle or later
++    assert frames(strobe(4) + [word(DL_IE, True)]) == ([(4, [0x1], [])], 0)
++    events = strobe(5) + [word(DL_IE)] + strobe(6) + [word(UL_IE, True), word(DL_IE, True)]
++    assert frames(events) == ([(5, [0x1], [0x2]), (6, [0x1], [])], 0)
 diff -ruN a/model/tests/test_gen_cases_eco1.py b/model/tests/test_gen_cases_eco1.py
 --- a/model/tests/test_gen_cases_eco1.py
 +++ b/model/tests/test_gen_cases_eco1.py
-@@ -0,0 +1,73 @@
+@@ -0,0 +1,92 @@
 +import filecmp
 +
 +import gen_cases
@@ -352,11 +482,14 @@ diff -ruN a/model/tests/test_gen_cases_eco1.py b/model/tests/test_gen_cases_eco1
 +    return [event for event in events if event[0] == block.REG_READ and event[1] & 0xFF == address]
 +
 +
-+def test_earlier_runs_differ_from_a1_in_id_and_zone_limit_alone():
++def test_earlier_runs_differ_from_a1_in_id_zone_limit_and_clusters_alone():
 +    for name in gen_cases_a1.RUNS:
 +        events_a1, model_a1 = gen_cases_a1.build(name)
 +        events_eco1, model_eco1 = gen_cases_eco1.build(name)
-+        assert [x.tones for x in model_a1.listed] == [y.tones for y in model_eco1.listed]
++        assert len(model_a1.listed) == len(model_eco1.listed)
++        for x, y in zip(model_a1.listed, model_eco1.listed):
++            assert x.message.ctx == y.message.ctx
++            assert (x.tones == y.tones) == (x.message.ctx.permbase == 0), f"{name} zone {x.zone_number}"
 +        assert len(events_a1) == len(events_eco1)
 +        for x, y in zip(events_a1, events_eco1):
 +            if x == y:
@@ -391,8 +524,24 @@ diff -ruN a/model/tests/test_gen_cases_eco1.py b/model/tests/test_gen_cases_eco1
 +    assert flags == [0x40, 0x40, 0]
 +
 +
++def test_renumbering_run():
++    events, model = gen_cases_eco1.build("eco1_renumbering")
++    writes = [(event[1], event[3]) for event in events if event[0] == block.REG_WRITE]
++    assert writes == [(block.CONTROL, 1), (block.PILOT_SEED, 0), (block.FRAME_CTX, 0x00007800)]
++    assert [event[0] for event in events].count(block.FRAME_STROBE) == 1
++    words = [event for event in events if event[0] == block.DESCRIPTOR]
++    assert [event[2] >> 30 for event in words] == [1, 1, 2, 2]
++    assert [event[1] for event in words] == [0, 0, 0, 1]
++    assert not [event for event in events if event[0] == block.TONE_READY and event[1]]
++    assert [(frame.message.ctx.permbase, frame.message.ctx.first_symbol) for frame in model.listed] == [(30, 0)]
++
++    # 13*30 mod 60 is 30, so the released revisions move every data cluster by half the band
++    _, model_a1 = block.run(events, 8, "A1")
++    assert model_a1.listed[0].tones != model.listed[0].tones
++
++
 +def test_generator_is_repeatable(tmp_path):
-+    for name in ("eco1_limits", "eco1_resets", "regaccess", "a1_flag"):
++    for name in ("eco1_limits", "eco1_resets", "eco1_renumbering", "regaccess", "a1_flag"):
 +        for copy in ("first", "second"):
 +            gen_cases_eco1.write_run(name, tmp_path / copy / name)
 +        for leaf in ("events.hex", "tones.hex"):
@@ -413,6 +562,80 @@ diff -ruN a/model/tests/test_gen_cases_eco1.py b/model/tests/test_gen_cases_eco1
 +        for leaf in ("events.hex", "tones.hex"):
 +            assert (cases / name / leaf).is_file(), f"{cases / name / leaf} is missing"
 +            assert filecmp.cmp(tmp_path / name / leaf, cases / name / leaf, shallow=False), f"{name}/{leaf} differs"
+diff -ruN a/model/tests/test_pusc.py b/model/tests/test_pusc.py
+--- a/model/tests/test_pusc.py
++++ b/model/tests/test_pusc.py
+@@ -10,13 +10,14 @@
+ 
+ 
+ def test_every_used_subcarrier_once():
+-    for permbase in range(32):
+-        for pilot_odd in (0, 1):
+-            data = [pusc.data_subcarrier(s, k, permbase, pilot_odd) for s in range(30) for k in range(24)]
+-            pilots = pusc.pilot_subcarriers(pilot_odd)
+-            assert len(set(data)) == 720
+-            assert len(pilots) == 120
+-            assert set(data) | set(pilots) == USED
++    for revision in ("A0", "ECO1"):
++        for permbase in range(32):
++            for pilot_odd in (0, 1):
++                data = [pusc.data_subcarrier(s, k, permbase, pilot_odd, revision) for s in range(30) for k in range(24)]
++                pilots = pusc.pilot_subcarriers(pilot_odd)
++                assert len(set(data)) == 720
++                assert len(pilots) == 120
++                assert set(data) | set(pilots) == USED
+ 
+ 
+ def test_data_subcarrier_by_hand():
+@@ -27,6 +28,48 @@
+     # d = 4*15 + (3 + 1) mod 4 = 60, logical cluster 17, data subcarrier 0
+     # physical cluster (RenumberingInverse[17] - 13) mod 60 = 23
+     assert pusc.data_subcarrier(7, 2, 1, 1) == 92 + 14 * 23 + 1
++    # ECO 1 takes RenumberingInverse[17] = 36 alone, the upper half of the band
++    assert pusc.data_subcarrier(7, 2, 1, 1, "ECO1") == 92 + 14 * 36 + 1 + 1
++    assert pusc.data_subcarrier(0, 0, 0, 0, "ECO1") == pusc.data_subcarrier(0, 0, 0, 0)
++
++
++# IEEE Std 802.16e-2005, section 8.4.6.1.2.1: DL PUSC renumbering sequence of the 1,024-point FFT, entry n
++# being the logical cluster of physical cluster n
++STANDARD_RENUMBERING = (
++    6, 48, 37, 21, 31, 40, 42, 56, 32, 47, 30, 33, 54, 18, 10, 15, 50, 51, 58, 46,
++    23, 45, 16, 57, 39, 35, 7, 55, 25, 59, 53, 11, 22, 38, 28, 19, 17, 3, 27, 12,
++    29, 26, 5, 41, 49, 44, 9, 8, 1, 13, 36, 14, 43, 2, 20, 24, 52, 4, 34, 0,
++)
++
++
++def test_first_zone_clusters_follow_the_standard():
++    # first DL zone: LogicalCluster = RenumberingSequence(PhysicalCluster) for every DL_PermBase
++    for permbase in range(32):
++        for physical in range(60):
++            assert pusc.physical_cluster(STANDARD_RENUMBERING[physical], permbase, "ECO1") == physical
++
++
++def test_released_clusters_keep_the_offset():
++    # A0, A1 and B0 renumber as the standard does outside the first DL zone
++    for revision in ("A0", "A1"):
++        for permbase in range(32):
++            for physical in range(60):
++                logical = STANDARD_RENUMBERING[(physical + 13 * permbase) % 60]
++                assert pusc.physical_cluster(logical, permbase, revision) == physical
++
++
++def test_data_tones_sit_in_the_renumbered_cluster():
++    # the cluster that carries each data tone renumbers to a logical cluster of its subchannel's major group
++    groups = [(0, 6, 0, 12), (6, 4, 12, 8), (10, 6, 20, 12), (16, 4, 32, 8), (20, 6, 40, 12), (26, 4, 52, 8)]
++    for permbase in (0, 1, 13, 30, 31):
++        for pilot_odd in (0, 1):
++            for first, count, first_cluster, clusters in groups:
++                for subchannel in range(first, first + count):
++                    for k in range(24):
++                        subcarrier = pusc.data_subcarrier(subchannel, k, permbase, pilot_odd, "ECO1")
++                        position = subcarrier - 92 - (1 if subcarrier > 512 else 0)
++                        logical = STANDARD_RENUMBERING[position // 14]
++                        assert first_cluster <= logical < first_cluster + clusters
+ 
+ 
+ def test_pilot_positions():
 diff -ruN a/model/tests/test_zone_limit.py b/model/tests/test_zone_limit.py
 --- a/model/tests/test_zone_limit.py
 +++ b/model/tests/test_zone_limit.py

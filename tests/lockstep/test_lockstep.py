@@ -2,6 +2,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import pytest
+
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "checks"))
 
 import lockstep  # noqa: E402
@@ -106,3 +108,39 @@ def test_missing_design_file(tmp_path):
                             capture_output=True, text=True, env={"PDK_ROOT": str(tmp_path)})
     assert result.returncode == 1
     assert "is missing" in result.stderr
+
+
+RUNS = {("dlmap_tb", "+test=workload"), ("dlmap_tb", "+test=eco1_resets"), ("dlmap_directed_tb", "+test=eco1_resets")}
+
+
+def left_out(tmp_path, text):
+    path = tmp_path / "left_out.toml"
+    path.write_text(text)
+    return lockstep.left_out_runs(path, RUNS)
+
+
+def test_left_out_runs_with_their_reasons(tmp_path):
+    found = left_out(tmp_path, '[[left_out]]\nreason = "new registers"\nruns = ["dlmap_directed_tb:+test=eco1_resets", '
+                               '"dlmap_tb:+test=eco1_resets"]\n[[left_out]]\nreason = "other tones"\n'
+                               'runs = ["dlmap_tb:+test=eco1_resets"]\n')
+    assert found == {("dlmap_directed_tb", "+test=eco1_resets"): ["new registers"],
+                     ("dlmap_tb", "+test=eco1_resets"): ["new registers", "other tones"]}
+
+
+def test_left_out_runs_refused(tmp_path):
+    bad = {
+        '[[left_out]]\nreason = "gone"\nruns = ["dlmap_tb:+test=no_such_run"]\n': "which is no run of the configuration",
+        '[[left_out]]\nreason = "top"\nruns = ["dlmap_directed_tb:+test=workload"]\n': "which is no run",
+        '[[left_out]]\nreason = "form"\nruns = ["workload"]\n': "is not TOP:+test=NAME",
+        '[[left_out]]\nruns = ["dlmap_tb:+test=workload"]\n': "needs a reason",
+        '[[left_out]]\nreason = "empty"\nruns = []\n': "needs a reason",
+        '[[left_out]]\nreason = "twice"\nruns = ["dlmap_tb:+test=workload", "dlmap_tb:+test=workload"]\n': "twice",
+        'reason = "no entry"\n': "no [[left_out]] entry",
+        '[[left_out]\n': "left_out.toml",
+    }
+    for text, message in bad.items():
+        with pytest.raises(SystemExit) as failure:
+            left_out(tmp_path, text)
+        assert str(failure.value).startswith("FAIL") and message in str(failure.value), text
+    with pytest.raises(SystemExit, match="is missing"):
+        lockstep.left_out_runs(tmp_path / "absent.toml", RUNS)
