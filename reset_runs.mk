@@ -50,9 +50,10 @@ $(RESET_RUNS)/$(1)/reset_runs.toml: $(BUILD)/stamps/reset_source_$(1).sum
 	  echo 'plusargs = [$(reset_plusargs)]'; \
 	  echo 'timescale = "1ns/1ps"'; } > $$@
 
+# coded_buffer_resets takes about two minutes on a loaded machine, so each run may take five
 reset_runs_$(1): $(RESET_RUNS)/$(1)/reset_runs.toml
 	python3 checks/benches.py --config $$< --work $(RESET_RUNS)/$(1)/benches --bench dlmap_reset_tb --revision $(1) \
-	  --pending signoff/pending $(call reset_misses,$(1)) \
+	  --pending signoff/pending $(call reset_misses,$(1)) --seconds 300 \
 	  -- $$(call simulate,{files},{top},1) +revision=$(1) +tones=$(RESET_RUNS)/$(1)/src/tests/reset_runs/tones.hex
 endef
 
