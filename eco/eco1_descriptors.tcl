@@ -193,13 +193,44 @@ set body_clear 1
 foreach inst $link_flops {
     dict set displacement $inst [legalize $inst]
 }
+# the reset buffer follows the flops that it drives. a target away from the mapped windows gets its own map of
+# the tracks, so its pins stay reachable too
+proc load_point {inst} {
+    set xs 0
+    set ys 0
+    set sinks [loads [output_net $inst]]
+    foreach iterm $sinks {
+        lassign [center [$iterm getInst]] x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+    }
+    list [expr {$xs / [llength $sinks]}] [expr {$ys / [llength $sinks]}]
+}
+
+proc mapped {point} {
+    lassign $point x y
+    foreach window $::link_windows {
+        lassign $window wx wy
+        if {abs($wx - $x) < $::track_reach / 2 && abs($wy - $y) < $::track_reach / 2} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set left [lmap inst $link_cells { expr {$inst in $link_flops ? [continue] : $inst} }]
 while {[llength $left]} {
     set waiting {}
     foreach inst $left {
-        if {[catch {joined_point $inst} point]} {
+        if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+            set point [load_point $inst]
+        } elseif {[catch {joined_point $inst} point]} {
             lappend waiting $inst
             continue
+        }
+        if {![mapped $point]} {
+            take_tracks [list $point]
+            lappend link_windows $point
         }
         dict set target $inst $point
         dict set displacement $inst [legalize $inst]

@@ -54,7 +54,8 @@ proc scan_pin {iterm} {
     expr {[[$iterm getMTerm] getName] eq "SCD" || [string match scan_out_gate_* [[$iterm getInst] getName]]}
 }
 
-# the net of a reset's buffer tree nearest to a cell, with room for more loads or a buffer on it that takes them
+# the net of a reset's buffer tree nearest to a cell, with room for more loads or a buffer on it that takes them.
+# a net already at the fanout limit has no room for that buffer either
 proc reset_source {root count name near} {
     lassign [center $near] x y
     set best NULL
@@ -64,7 +65,7 @@ proc reset_source {root count name near} {
         set next {}
         foreach net $level {
             set drive [driver $net]
-            if {$drive ne "NULL"} {
+            if {$drive ne "NULL" && [llength [loads $net]] < $::fanout_limit} {
                 lassign [center [$drive getInst]] dx dy
                 set distance [expr {abs($dx - $x) + abs($dy - $y)}]
                 if {$distance < $best_distance} {
