@@ -39,6 +39,7 @@ runs = [
   "dlmap_tb:+test=eco1_resets",
   "dlmap_tb:+test=eco1_renumbering",
   "dlmap_directed_tb:+test=context_write",
+  "dlmap_directed_tb:+test=eco1_permbase",
 ]
 
 # ECO 1 discards such a word where B0 can count it into the next frame. the words after the core resets are
@@ -52,4 +53,7 @@ runs = [
   "dlmap_tb:+test=a1_flag",
   "dlmap_tb:+test=a1_flag_resets",
   "dlmap_tb:+test=eco1_resets",
+  "dlmap_directed_tb:+test=eco1_ignored_strobe",
+  "dlmap_directed_tb:+test=eco1_stray_words",
+  "dlmap_directed_tb:+test=eco1_early_word",
 ]
