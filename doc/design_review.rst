@@ -509,6 +509,31 @@ or run that covers the fault. Runs are those of the top-level testbench
      - ``eco1_limit_reset`` on ECO 1's RTL and final netlist and
        ``reset_reg_commit`` with a ``BSID_LO`` write on all four revisions;
        the failed run stays in run handoff-views
+   * - F1
+     - Found after release 1.6. A UL-MAP IE and a reserved word with
+       ``desc_last`` sent after a strobe ignored while ``CONTROL.enable``
+       was 0, or a stray word between frames, waited in the descriptor FIFO
+       while the assembler finished the frame before, and joined the next
+       accepted frame: 54 and 203 of its tones were wrong, and the reserved
+       word set ``STATUS.desc_unknown``.
+     - serious
+     - In ECO 1, ``desc_in`` counts the frames open on the link and stores
+       a word that moves with none open as a kind-00 word without
+       ``desc_last``. A0, A1 and B0 keep the fault as an erratum, and the
+       MAC moves no word with no frame open.
+     - ``eco1_ignored_strobe``, ``eco1_stray_words`` and
+       ``eco1_early_word`` (run eco1-mends)
+   * - F2
+     - Found after release 1.6. A zone with ``DL_PermBase`` 30 put 1,352 of
+       its 4,096 tones on other subcarriers than IEEE Std 802.16e-2005
+       gives, because the lanes renumbered with the offset of
+       13*``DL_PermBase`` that the standard keeps for zones other than the
+       first DL zone, so no terminal could find the FCH.
+     - serious
+     - ECO 1's lanes, model and specification renumber without the offset.
+       A0, A1 and B0 keep it as an erratum, and run with ``DL_PermBase`` 0.
+     - ``eco1_permbase``, ``eco1_renumbering`` and the model test of the
+       first zone's clusters (run eco1-mends)
 
 Figures that the review checked and found consistent: macro areas (1.076 mm2
 from the kit's LEF), the 3,360-tone zone and the bank addressing, coded and
@@ -562,3 +587,8 @@ symbol pointers under either reset, scan shift with the synchronizers
 bypassed, the minimum lengths (44.64 ns is 5.8 core, 4 IFFT and 2.2
 register cycles), and the ECO rules and equivalence proof for an added
 synchronizer stage.
+
+Rows F1 and F2 were found after release 1.6 by inputs worked through the
+ports against the interface and the standard. Both faults are in every
+revision, ECO 1 mends them, and the integration notes list them among the
+errata of A0, A1 and B0.

@@ -571,6 +571,38 @@ The block's bank writes are not among them: only the write enable of each
 bank write register has a reset, and address and data hold their value, so
 a write that a reset cuts lands whole or not at all.
 
+Two faults of the function are in A0, A1 and B0 as well, and ECO 1 mends
+both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - What can be seen
+     - What the chip or firmware does
+   * - The assembler judges a descriptor word against the open frames when
+       it takes the word from its FIFO, not when the word moves on the link.
+     - A word that moves with no frame open (after a strobe ignored while
+       ``CONTROL.enable`` is 0, between a frame's ``desc_last`` and the next
+       strobe, or a frame's word sent ahead of its strobe) waits in the FIFO
+       while the assembler finishes the previous frame, and joins the next
+       accepted frame. That frame's DL-MAP or UL-MAP gains the IE, a kind-11
+       word sets ``STATUS.desc_unknown``, and a stray ``desc_last`` ends the
+       frame, so its own words after it are discarded.
+     - The MAC moves descriptor words only while a frame is open. It sends
+       no words for a strobe given with ``CONTROL.enable`` at 0, none ahead
+       of a frame's strobe and none between frames. A frame's first word
+       may move in its strobe's cycle.
+   * - The lanes renumber physical cluster ``pc`` as
+       ``RenumberingSequence[(pc + 13*DL_PermBase) mod 60]``, an offset
+       that IEEE Std 802.16e-2005 section 8.4.6.1.2.1 applies only outside
+       the first DL zone.
+     - With ``DL_PermBase`` not 0, every data tone of the zone, the FCH's
+       among them, sits on another subcarrier than the standard gives, so a
+       terminal finds no FCH. Pilots are where the standard puts them.
+     - Run these revisions with ``DL_PermBase`` 0 in ``FRAME_CTX``, where
+       the lanes and the standard agree.
+
 Scan
 ----
 
@@ -751,18 +783,21 @@ b0-signoff for release 1.1 and b0-gating-signoff for release 1.2).
 ECO 1 of B0
 -----------
 
-ECO 1 is B0 with a zone time limit, made on B0's routed database. Its die,
+ECO 1 is B0 with a zone time limit, reset stages and the mends of the two
+faults of the function that the errata give, made on B0's routed database.
+Its die,
 pins, supply straps, macros and every B0 cell keep their places, so the
 chip's floorplan and its routes to the block stay as for B0. Its LEF view
 has B0's size and the same pins, and differs only in the obstructions over
 the core. The GDS, netlist, SPEF and timing views are ECO 1's own (``make
-handoff`` writes them under ``build/handoff/eco1``), since 125 cells and
-216 nets were added or routed again inside the block.
+handoff`` writes them under ``build/handoff/eco1``), since 167 cells and
+319 nets were added or routed again inside the block.
 
-Nothing changes at the pins. The ports, their timing, the modes and the
-behaviour at the ports in every cycle are those of B0, apart from the
-read data of two registers and the port cycles after a reset that section
-Resets gives.
+The ports, their timing and the modes are those of B0. The behaviour at the
+ports is B0's apart from the read data of two registers, the port cycles
+after a reset that section Resets gives, the tones of a zone with
+``DL_PermBase`` not 0, which sit where IEEE Std 802.16e-2005 puts them, and
+descriptor words that move with no frame open, which ECO 1 discards.
 
 .. list-table::
    :header-rows: 1
@@ -782,12 +817,14 @@ Resets gives.
      - ``zone_late``: set when a zone's total exceeds a limit that is not
        0, cleared by writing 1
 
-Firmware that writes no limit sees B0's behaviour, apart from ``ID``. The
-17 flops of the zone limit are scan flops in chain 4, which grows from 718
-to 735 flops, and the three third stages of the reset synchronizers follow
-their second stages in chains 5 (719 flops), 14 (291) and 15 (82), so test
-patterns for those four chains must be made again from ECO 1's netlist; the
-other 12 chains keep B0's lengths and order. The limit and the flag hold
+Firmware that writes no limit and runs with ``DL_PermBase`` 0 sees B0's
+behaviour, apart from ``ID``. The 17 flops of the zone limit are scan flops
+in chain 4, which grows from 718 to 735 flops, the three third stages of the
+reset synchronizers follow their second stages in chains 5 (719 flops), 14
+(291) and 15 (82), and the four flops that count the open frames follow
+``u_desc_in.skid_valid`` in chain 0 (722), so test patterns for those five
+chains must be made again from ECO 1's netlist; the other 11 chains keep
+B0's lengths and order. The limit and the flag hold
 their value through ``rst_ifft_n`` and ``rst_reg_n`` and clear on
 ``rst_core_n``. The power on the workload is 9.77 mW, against B0's 9.74 mW,
 and the spare clusters stay unused for a metal-only fix after tapeout.

@@ -701,6 +701,13 @@ The pin word is registered before it enters the FIFO. ``desc_ready`` is
 computed for the next cycle and leaves room for the word taken in the
 current one.
 
+In ECO 1 of B0, ``desc_in`` also takes ``frame_queued`` from ``msg_asm``
+and counts in ``open_frames`` the frames that await descriptors on the
+link. When the count is 0 and no frame is queued in the cycle, the skid
+register's word enters the FIFO with its kind and ``desc_last`` cleared, so
+a word that moved with no frame open reaches the assembler as a kind-00
+word and changes nothing.
+
 msg_asm
 ~~~~~~~
 
@@ -904,6 +911,9 @@ it taken. Up to eight frames, accepted or dropped, can await their
 descriptors in ``msg_frames``. A strobe that finds the queue full is counted
 as dropped and is not queued. Descriptors of a dropped frame are taken and
 discarded through its ``desc_last``.
+
+In ECO 1 of B0, ``msg_asm`` also drives ``frame_queued``, a pulse in the
+strobe cycle of every queued frame, accepted or dropped, to ``desc_in``.
 
 ``msg_dl_bytes`` and ``msg_ul_bytes`` count the whole PDU (header, payload
 and CRC) and are valid while ``msg_full`` is 1. The message is written with
@@ -1451,6 +1461,11 @@ Kept points: the net ``symbol_parity`` (bit 0 of the S0 symbol counter),
 the register ``pilot_odd`` (loaded from ``symbol_parity`` at every advance
 and read in S1 to S2) and the register ``first_symbol_odd`` (loaded at
 ``zone_start``, read by nothing in A0).
+
+A0, A1 and B0 subtract ``13*permbase mod 60``, held in the zone constant
+``zone_rotation``, from a data tone's cluster in S2. In ECO 1 of B0, S2
+takes the inverse renumbering of S1 unchanged, and in its layout the
+``zone_rotation`` registers stay with their readers tied to 0.
 
 xbar
 ~~~~

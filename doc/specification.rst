@@ -152,10 +152,13 @@ Each lane computes the physical subcarrier of every data tone as IEEE
 3. Cluster. ``d`` selects logical cluster ``first cluster of the group +
    d div 12`` and its data subcarrier ``d mod 12``, counted in ascending
    offset over the 12 offsets that are not pilots in this symbol.
-4. Renumbering. The logical cluster ``lc`` of physical cluster ``pc`` is
-   ``RenumberingSequence[(pc + 13*permbase) mod 60]``, so the lane uses the
-   inverse: ``pc = (RenumberingInverse[lc] - 13*permbase) mod 60``. The
-   sequence for the 1,024-point FFT is
+4. Renumbering. The zone is the frame's first DL zone, so the logical
+   cluster ``lc`` of physical cluster ``pc`` is ``RenumberingSequence[pc]``
+   with no ``DL_PermBase`` offset, and the lane uses the inverse:
+   ``pc = RenumberingInverse[lc]``. A0, A1 and B0 subtract
+   ``13*permbase mod 60`` from ``pc`` as well (Riverside-DLMAP integration
+   notes, section Errata of the released revisions). The sequence for the
+   1,024-point FFT is
 
    ``6, 48, 37, 21, 31, 40, 42, 56, 32, 47, 30, 33, 54, 18, 10, 15, 50, 51,
    58, 46, 23, 45, 16, 57, 39, 35, 7, 55, 25, 59, 53, 11, 22, 38, 28, 19,
@@ -2342,10 +2345,14 @@ from bank backpressure between two reads. The registers are ``ZONE_LIMIT``
 at 0x16 and ``STATUS.zone_late`` in bit 6, and ``ID`` reads 0x01 in bits 7:0
 (Riverside-DLMAP interface, sections Registers and Requests that meet).
 ECO 1 also takes the other domains' resets onto clock edges (section
-Resets). Apart from these registers and the port cycles after a reset that
-section Resets gives, nothing changes at the ports in any cycle, so the
-workload figures stay 420, 8, 8 and 448 and every B0 limit stands, the power
-goal of 15.0 mW among them.
+Resets), discards every descriptor word that moves with no frame open
+(section Descriptors and message assembly), and renumbers the zone's
+clusters as the first DL zone takes them (section Physical subcarrier of a
+data tone). In a zone with ``DL_PermBase`` not 0 the data tones therefore sit
+on other subcarriers than in B0, and the crossbar's stalls and
+``ZONE_TOTAL_CYCLES`` move with them. The workload figures stay 420, 8, 8
+and 448, because its last zone, with ``DL_PermBase`` 29, takes 448 cycles in
+both, and every B0 limit stands, the power goal of 15.0 mW among them.
 
 Because B0's layout is closed, the change is made as an ECO on B0's routed
 database of release 1.2 rather than by running the flow again. New cells go
@@ -2389,12 +2396,27 @@ The read multiplexer gains ``zone_limit`` at 0x16, ``zone_late`` in bit 6 of
 netlist each is an OR into the data input of ``cfg_rdata`` bits 15:0, of a
 term that is only active on a read of 0x00, 0x02 or 0x16.
 
+The patch also changes the descriptor input and the lanes. ``desc_in``
+counts the frames that await descriptors on the link in ``open_frames``
+(four flops on the core reset, ungated, since the count moves with a strobe
+or a word). A frame queued by ``msg_asm`` (``frame_queued``, a strobe with
+``CONTROL.enable`` at 1 and fewer than eight frames queued) adds one, and a
+word with ``desc_last`` that moves while a frame is open takes one away.
+The word in the skid register moved in the port cycle of the strobe that
+``frame_queued`` shows in the same core cycle, so the word belongs to a
+frame when the count is not 0 or a frame is queued in that cycle. A word
+that moved with no frame open enters the FIFO with kind 00 and
+``desc_last`` at 0, which the assembler takes with no effect. Each lane
+drops its ``zone_rotation`` register and takes the physical cluster
+straight from the inverse renumbering.
+
 The reference model and the testbench take patches of their own. The
-model gains both registers and the new ``ID``, and its case generator
-writes every earlier run again and two new ones. The case-driven testbench
-reads its cases from ECO 1's tree and expects 0x01 in ``ID`` bits 7:0, and
-the directed testbench gains five cycle-exact runs (Riverside-DLMAP
-verification, section ECO 1).
+model gains both registers and the new ``ID`` and renumbers the clusters as
+the lanes do, and its case generator writes every earlier run again and
+three new ones. The case-driven testbench reads its cases from ECO 1's tree
+and expects 0x01 in ``ID`` bits 7:0, and the directed testbench gains the
+cycle-exact runs of the zone limit, the reset stages, the descriptor link
+and the renumbering (Riverside-DLMAP verification, section ECO 1).
 
 Netlist patch
 ~~~~~~~~~~~~~
@@ -2541,6 +2563,32 @@ flop and chain 4 by the zone limit's 17, and the ECO's chain listing gives
 every chain's length. The ECO's timing report lists the worst setup and
 hold slack through each new flop.
 
+Descriptor link and lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A third part of the ECO script, after the reset stages, makes the changes
+of the descriptor input and of the lanes on the same database.
+
+The descriptor input takes 26 cells. The four count flops go on the
+nearest ungated ``clk_core`` leaf that already clocks flops and has room for
+four, because a leaf that drives only clock gates gives its sinks an arrival
+earlier than any of B0's registers. Their reset comes through a buffer from
+the nearest net of the core reset tree and their scan enable from the
+nearest net of the ``scan_en`` tree with room, and they follow
+``skid_valid`` in its chain, which grows from 718 to 722 flops. The full
+queue is decoded from the count registers of ``msg_asm``'s frame queue and
+joined with ``frame_strobe_q`` and ``ctl_enable``, and the count's
+next-state logic and its open-frame decode follow. Three AND gates take the
+skid register's bits 62 to 64 with the open-frame decode and drive the 12
+data pins of the FIFO entries that those bits drove.
+
+In the lanes, the 101 pins that read the 48 ``zone_rotation`` registers are
+tied to 0 from 16 tie cells, two a lane, each within the fanout limit. The
+subtraction then passes the renumbered cluster unchanged. The registers
+stay in their chains and load at every zone start, read by nothing else.
+These cells, like the reset stages, take only sites with no other net's
+wire over their bodies.
+
 Sign-off of ECO 1
 ~~~~~~~~~~~~~~~~~
 
@@ -2550,13 +2598,14 @@ order, outline and the clock tree. The frozen check counts neither fill,
 which has no signal pin, nor a tapped net's driver, which keeps its place
 and input, and it fails on an exception that matches no change. Its
 exceptions are therefore the cells that the tree gains (the 17 flops, the
-two gates and the two leaf buffers of the zone limit, and the three third
-reset stages), each group with its reason, and the
+two gates and the two leaf buffers of the zone limit, the three third reset
+stages and the four count flops), each group with its reason, and the
 removed fill is listed by the ECO and compared with both DEFs by the ECO
 report. Its own goals are no start cell moved, removed or resized, at most
-250 cells added, and at most 230 nets routed again, the new nets and the B0
-nets whose pins change. The zone limit alone routed 181 nets again against a
-cap of 190, and the reset stages add 10 new nets and rewire 25 of B0's, so
-the cap is 230. The project's own checks run on ECO 1 as
+250 cells added, and at most 330 nets routed again, the new nets and the B0
+nets whose pins change. The zone limit routes 181 nets again, the reset
+stages 35, the descriptor input 39 (26 new and 13 of B0's) and the lanes 64
+(16 new and the 48 ``zone_rotation`` nets), 319 in all, so the cap is 330.
+The project's own checks run on ECO 1 as
 on B0, and its final netlist is proved equal to the changed RTL. A0, A1 and
 B0 stay as released.

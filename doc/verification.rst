@@ -877,13 +877,18 @@ ECO 1's RTL is B0's with the third patch, and ``dlmap_b0_eco1`` names ECO
 check run on the changed RTL. The model patch adds ``ZONE_LIMIT``,
 ``STATUS.zone_late`` and the new ``ID`` to the reference model, and its
 generator ``gen_cases_eco1.py`` writes every earlier run again into ECO 1's
-tree. The model cannot work out a zone's total from the specification for
-every zone, so it holds the workload's published 448 cycles for the zone
-that has it, and elsewhere checks ``zone_late`` only where the limit
+tree. ECO 1's model renumbers the clusters of the block's zone, the first
+DL zone, without the offset of 13*``DL_PermBase`` (IEEE Std 802.16e-2005
+section 8.4.6.1.2.1), while the model of A0, A1 and B0 keeps it, so a zone
+with ``DL_PermBase`` 0 is the same in all four revisions. The model cannot
+work out a zone's total, so it holds one measured figure: 448 cycles for
+the workload's last zone (``DL_PermBase`` 29, odd ``first_symbol``), the
+``ZONE_TOTAL_CYCLES`` that ECO 1's RTL gives at the end of run
+``workload``. Elsewhere it checks ``zone_late`` only where the limit
 decides it alone (0, below 420, or 0xFFFF), masking bit 6 otherwise. The
 testbench patch takes the case path and the new ``ID``, and adds the
-directed runs. Every case-driven run reads ``ZONE_TOTAL_CYCLES`` after each
-zone, so the 448 itself is checked.
+directed runs. ``eco1_limits`` and ``eco1_resets`` read
+``ZONE_TOTAL_CYCLES`` after each zone, so the 448 itself is checked.
 
 .. list-table::
    :header-rows: 1
@@ -940,11 +945,58 @@ zone, so the 448 itself is checked.
        that registered ``reg_req``, and the old one otherwise. No
        ``reg_ack`` follows a pin that fell ahead of it, and the next write
        and read work.
+   * - ``eco1_renumbering``
+     - case-driven
+     - one frame of two DL-MAP and two UL-MAP IEs with ``CONTROL`` 0x1,
+       ``FRAME_CTX`` 0x00007800 (``DL_PermBase`` 30), ``PILOT_SEED`` 0 and
+       ``tone_ready`` high, its tones with the clusters renumbered without
+       the offset, ``ZONE_INFO``
+   * - ``eco1_ignored_strobe``
+     - directed
+     - a frame of 8 DL-MAP and 3 UL-MAP IEs, then a strobe while
+       ``CONTROL.enable`` is 0 with its UL-MAP IE and a reserved word with
+       ``desc_last``, then a strobe after ``CONTROL.enable`` rises with one
+       UL-MAP IE, at four spacings that put the accepted strobe 32 to 93
+       core cycles after the first frame's last word. Both zones equal, tone
+       for tone, the two frames played without the ignored strobe, with two
+       frames accepted, none dropped and ``STATUS`` at 0
+   * - ``eco1_stray_words``
+     - directed
+     - a UL-MAP IE and a reserved word, each alone after the last word of a
+       frame of 11 IEs and ahead of the next strobe, taken 4 to 40 core
+       cycles after that word and 1 to 40 cycles ahead of the strobe. Both
+       zones equal the frames played without the word and ``STATUS`` stays
+       0. A word taken in the strobe's cycle belongs to the new frame, so
+       the UL-MAP IE joins its UL-MAP and the reserved word sets
+       ``desc_unknown``
+   * - ``eco1_early_word``
+     - directed
+     - a frame's first DL-MAP IE sent ahead of its strobe, 4 to 40 core
+       cycles after the last word of the frame before and 1 or 40 cycles
+       ahead of the strobe, and once with the assembler idle. The frame
+       equals the one played without that word, and the one played with it
+       when the word moves in the strobe's cycle
+   * - ``eco1_permbase``
+     - directed
+     - one frame of 2 DL-MAP and 2 UL-MAP IEs at ``DL_PermBase`` 0, 30, 1
+       and 17 with an even first symbol and every other context field 0,
+       and at 0, 30, 7 and 31 with an odd first symbol, both bursts repeated
+       and the control burst in boosted 16-QAM. Each data tone sits on the
+       subcarrier that the testbench works out from the standard's
+       permutation with the first DL zone's renumbering and carries the
+       value of the same tone at ``DL_PermBase`` 0. Pilots, guards and DC
+       equal those at ``DL_PermBase`` 0
 
-``make eco1_lockstep`` plays every run but the new ones with the B0 RTL
-beside the ECO 1 RTL and compares all eight outputs after each clock edge,
+``make eco1_lockstep`` plays, with the B0 RTL beside the ECO 1 RTL, the
+runs whose zones all have ``DL_PermBase`` 0 and that move no descriptor word
+with no frame open, and compares all eight outputs after each clock edge,
 excusing only the read data of ``ID`` and 0x16 from each such read's
-acknowledge to the next access. ``make eco1_checks`` runs, on the ECO's
+acknowledge to the next access. ``eco/eco1_lockstep.toml`` lists the runs
+it leaves out with their reasons, and the check prints them and fails on a
+name that is no run of the configuration. These are the runs of the new
+registers, every case-driven run and ``context_write``, whose zones with
+``DL_PermBase`` not 0 differ in their tones and in the timing after them,
+and the runs that move descriptor words with no frame open. ``make eco1_checks`` runs, on the ECO's
 final layout, the floorplan check against the start database's utilization,
 the spares check, the scan shift with the ECO's own chain listing, the
 clock and reset tree checks at both corners, the enable check, the
@@ -1243,8 +1295,10 @@ testbench does, and pins fall 1 ns after a falling edge of a clock. Every
 zone comes from an empty frame with ``FRAME_NUMBER`` 0 and every register at
 its reset value but ``CONTROL`` and ``FRAME_CTX``, so a run expects one of
 three zones (``FRAME_CTX`` 0, 0x00120C00 and 0x002C58E2, each with an even
-``first_symbol``, so that all revisions send the same tones).
-``model/gen_reset_zone.py`` writes their tones from the reference model, and
+``first_symbol``, so that all revisions send the same pilots). ECO 1 sends
+the data tones of the two zones with ``DL_PermBase`` not 0 elsewhere, and
+``model/gen_reset_zone.py --revision ECO1`` writes its tones. The script
+writes each revision's tones from the reference model, and
 the run plans the order of zones in the scoreboard, each zone either
 possibly lost or required whole.
 
@@ -1718,13 +1772,17 @@ leave the net unchecked without it.
 Open items
 ----------
 
-These items remain open in release 1.6. Each names the run or section that
+These items remain open after ECO 1's mends of the descriptor link and the
+cluster renumbering (run eco1-mends). Each names the run or section that
 holds its figures.
 
 Errata of A0, A1 and B0
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A0, A1 and B0 keep the four reset-domain hazards of their released RTL
+A0, A1 and B0 keep the two faults of the function that ECO 1 mends, the
+descriptor words that move with no frame open and the renumbering with the
+offset of 13*``DL_PermBase``, with what the MAC and firmware do about them.
+They also keep the four reset-domain hazards of their released RTL
 (entries ``zone_abort``, ``zone_registers``, ``tone_stream`` and
 ``register_acknowledge`` of the crossing check). Each needs a reset pin to
 fall within the setup and hold window of one clock edge, and the integration
@@ -1749,8 +1807,9 @@ B0 leaves 141 flops ungated: 105 spare flops, 26 synchronizer stages, the
 strobe pin capture and the message assembler's ``port_addr``, which changes
 in 69,661 of the workload's 69,882 core cycles. Their power is 0.75 mW (run
 b0-gating-signoff), and the specification gives the reason for each group
-(Riverside-DLMAP specification, section Clock gating of B0). ECO 1's 17 new
-flops are all gated (run release-1.3).
+(Riverside-DLMAP specification, section Clock gating of B0). ECO 1's 17
+zone-limit flops are all gated, and its four open frame count flops are not,
+so ECO 1 leaves 148 flops ungated at 0.79 mW (run eco1-mends).
 
 Mutants and equivalence
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1802,24 +1861,41 @@ routed-database ECO lifts the disable and repairs those paths (run b0-eco).
 ECO 1
 ~~~~~
 
-ECO 1's frozen comparison excepts the 24 cells that the clock tree gains
-(the zone limit's 17 flops, 2 gates and 2 leaf buffers, and the 3 third
-reset stages), not the removed fill and the
+ECO 1's frozen comparison excepts the 28 cells that the clock tree gains
+(the zone limit's 17 flops, 2 gates and 2 leaf buffers, the 3 third reset
+stages and the 4 flops of the open frame count), not the removed fill and
+the
 drivers of the tapped clock nets as its plan asked. The frozen check reports
 neither fill, which has no signal pin, nor a driver that keeps its place and
 input, and it fails on an exception that matches no change. The ECO lists
-the 678 fill cells it removed, and its report compares them with both DEFs
-(design review row E5, runs eco1-layout, eco1-signoff and eco1-resets).
+the 867 fill cells it removed, and its report compares them with both DEFs
+(design review row E5, runs eco1-layout, eco1-signoff, eco1-resets and
+eco1-mends).
 
 ECO 1 taps one load of a core reset leaf through a head buffer and three
 group buffers, so the core reset tree is two levels deeper at the new flops
-(depth 6, insertion 1.792 ns against 1.406 ns, recovery +4.891 ns). The
-block's worst hold is now +0.056 ns (shift mode, fast corner), on the scan
+(depth 6, insertion 1.812 ns against 1.406 ns, recovery +4.867 ns). The
+block's worst hold is now +0.057 ns (shift mode, fast corner), on the scan
 path from the IFFT domain's third reset stage to
 ``u_read_side.subcarrier[8]``. The third stage took the nearest IFFT leaf
 with a free load, so the path crosses from one leaf to another. Before the
 reset stages it was +0.084 ns, and B0's worst is +0.099 ns (runs
-eco1-layout, eco1-signoff and eco1-resets).
+eco1-layout, eco1-signoff, eco1-resets and eco1-mends).
+
+The lockstep of ECO 1 with B0 plays 6 of its 37 runs, 604,459 compares,
+against 23 runs and 6,081,518 compares before the mends, because every
+case-driven run has a zone with ``DL_PermBase`` not 0 and ECO 1's tones then
+differ by design. It compares no case-driven run, and its tone streams come
+from empty frames alone. The directed runs of the descriptor link compare
+each zone with the same frames played on the same RTL without the stray
+words, so a fault common to both plays is left to the case-driven runs.
+They find the window only where a word waits in the FIFO: on the RTL before
+the mend a stray word failed with the next strobe up to about 64 core cycles
+after the frame's last word and passed from 70, so their points past that,
+and the points in the strobe's own cycle or with the assembler idle, pass
+either way. ``eco1_permbase`` checks each data tone against its place at
+``DL_PermBase`` 0 and the testbench's reading of the permutation, and not
+the pilots' signs against the pilot sequence.
 
 ECO 1's holds of the reset stages are not bypassed in ``shift`` mode, where
 they follow the second stages' scan data and no port is read. Its lockstep
