@@ -119,14 +119,15 @@ or run that covers the fault. Runs are those of the top-level testbench
 
    * - R13
      - Found while the crossbar was written. With the reserve at one issue
-       group and all lanes on one bank, the occupancy ran 0, 7, 14 and then
-       21 in a queue of 16, because the group loaded under the previous
+       group and all lanes on one bank, the count ran 8, 16 and then 23
+       against a queue of 16, because the group loaded under the previous
        stall decision arrives after the stall is raised.
      - serious
      - The reserve is two issue groups less the two departures
        (``QUEUE_THRESHOLD = QUEUE_DEPTH - 2*LANES + 2``), and the depth is
        ``3*LANES``, which also keeps ordinary collisions from stalling
-       (445 cycles a zone against 677 at ``2*LANES``).
+       (448 cycles for the workload's last zone against 952 at
+       ``2*LANES``).
      - crossbar unit test with every lane on one bank and the depth
        assertion; ``contention``
 

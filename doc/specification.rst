@@ -523,25 +523,33 @@ Every tone of lane ``i`` goes to bank ``sc mod 8`` at address
 that accepts a tone from every lane in one cycle and writes one tone a cycle
 into the bank.
 
-The stall is a register. In cycle ``c`` the crossbar knows each queue's
-occupancy and the tones that the lanes' issue registers present in that
-cycle, whose banks are in those registers. It computes the occupancy after the
-cycle and sets the stall for cycle ``c + 1`` when this exceeds
-``QUEUE_THRESHOLD`` for any queue. A stall left low lets two more groups
-reach a queue: the group presented in ``c + 1``, which the lanes loaded at the
-end of ``c`` under the stall decided in ``c - 1``, and the group presented in
+The stall is a register. A group that the lanes' issue registers present in
+cycle ``c`` is loaded into the crossbar's staging register at the end of
+``c`` and into its queues at the end of ``c + 1``, so a tone leaves its
+queue in ``c + 2`` at the earliest. In cycle ``c`` the crossbar counts, for
+each queue, the tones that the queue holds, the tones for its bank in the
+staging register and those presented in ``c``, less one when the queue holds
+a tone, because the queue then sends one to its bank. The stall for cycle
+``c + 1`` is set when this count exceeds ``QUEUE_THRESHOLD`` for any queue.
+
+A count at or below the threshold in cycle ``c`` lets two more groups reach
+a queue: the group presented in ``c + 1``, which the lanes loaded at the end
+of ``c`` under the stall decided in ``c - 1``, and the group presented in
 ``c + 2``, which they load at the end of ``c + 1``. Each adds at most
-``LANES`` tones to one queue, while the queue sends two tones to its bank, so
-the reserve is
-``2*LANES - 2`` and ``QUEUE_THRESHOLD = QUEUE_DEPTH - 2*LANES + 2``. With all
-lanes on one bank the occupancy runs 0, 7, 14, 21 before the first stalled
-cycle, which a reserve of one group would not hold.
+``LANES`` tones. The staging register holds at most ``LANES`` tones, so with
+the threshold above ``LANES`` the queue holds a tone and sends one in each of
+those two cycles. The reserve is therefore ``2*LANES - 2`` and
+``QUEUE_THRESHOLD = QUEUE_DEPTH - 2*LANES + 2``. With all lanes on one bank
+and the queue empty, the count runs 8, 16 and then 23 before the first
+stalled cycle, and the queue itself peaks at 22 entries, which a reserve of
+one group would not hold.
 
 ``QUEUE_DEPTH = 3*LANES`` (24 entries at 8 lanes, threshold 10) is chosen
-from the issue order: a replay of a zone through the queues takes 445 cycles
-at this depth against 677 at ``2*LANES``, where the threshold of 2 stalls on
-ordinary collisions. A stalled lane presents nothing in the next cycle. All
-lanes stall together and stay in step, so no tone is dropped.
+from the issue order: the workload's last zone (``DL_PermBase`` 29, first
+symbol 15) takes 448 cycles at this depth against 952 at ``2*LANES`` in ECO 1, where
+the threshold of 2 stalls on ordinary collisions. A stalled lane presents
+nothing in the next cycle. All lanes stall together and stay in step, so no
+tone is dropped.
 
 A tone that meets neither a stall nor a waiting queue is written to its bank
 at most 10 core cycles after the read that delivers its first bit.
