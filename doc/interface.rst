@@ -386,7 +386,9 @@ Requests that meet
 ------------------
 
 The register port is asynchronous to the core, so its cases below are
-stated for the core cycle in which the access is performed.
+stated for the core cycle in which the access is performed. In the cases
+below a frame strobe counts in the core cycle after the one in which
+``frame_strobe`` is 1 at the port.
 
 * A register write and a frame strobe in the same core cycle: the frame
   takes the values from before the write. For ``FRAME_NUMBER`` the written
