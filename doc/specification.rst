@@ -714,8 +714,8 @@ access that a reset interrupts ends as follows.
        after it leaves reset, on the reset values. A performance before the
        reset is undone by it. ``reg_ack`` then rises as usual.
    * - ``rst_core_n``
-     - ``reg_ack`` still 0, ECO 1, the core's acknowledge already raised
-       and taken by the register side by its second edge
+     - ``reg_ack`` still 0, ECO 1, the core's acknowledge raised and
+       sampled by a ``clk_reg`` edge before the pin falls
      - ``reg_ack`` rises, within three ``clk_reg`` cycles of the pin. A
        read returns the register's value at the core edge that performed
        it. A write is undone by the reset, so the register reads its reset
