@@ -410,6 +410,9 @@ below a frame strobe counts in the core cycle after the one in which
 * A frame strobe in the cycle in which the encoder frees the message buffer
   that the strobe would take: the buffer is still held and the frame is
   dropped.
+* A ``PILOT_SEED`` write and a zone start in the same core cycle: the zone
+  takes the value from before the write. A zone starts one core cycle
+  before ``ZONE_INFO`` is loaded.
 * A frame strobe and a descriptor transfer in the same cycle: see Frame
   strobe.
 
