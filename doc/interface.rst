@@ -280,7 +280,20 @@ Addresses are word addresses. Reset values are given in hexadecimal.
        descriptors or is being assembled), 6 ``zone_late`` (ECO 1 of B0
        only, sticky, cleared by writing 1: a zone's total time exceeded
        ``ZONE_LIMIT``), 7 ``overflow`` (from A1, sticky, cleared by writing
-       1: an IE was dropped because its message would not fit the buffer)
+       1: an IE was dropped because its message would not fit the buffer).
+       In rising ``clk_core`` edges, ``assembling`` rises at the edge after
+       the one that samples a strobe at the port that queues a frame, and
+       falls two edges after the edge that moves the last queued frame's
+       ``desc_last`` word for a dropped frame, and 28 to 34 edges plus
+       ``ceil(D/4) + ceil(U/4)`` after it for an accepted one (D and U the
+       DL-MAP and UL-MAP lengths in bytes without CRC), later by any time
+       that word waits in the descriptor FIFO. ``encoding`` rises one edge
+       after ``assembling`` falls when the encoder is idle and its next
+       coded buffer free, otherwise one edge after both hold, and falls at
+       least two edges before ``ZONE_INFO`` loads at the start of the
+       frame's zone. ``sweeping`` rises one edge before that load and falls
+       at the edge that counts the zone in ``ZONE_COUNT``, or at
+       ``rst_ifft_n`` in a zone that it abandons.
    * - 0x04
      - ``FRAME_CTX``
      - RW
