@@ -456,9 +456,11 @@ Clocks
 The three clocks are asynchronous to each other. The chip's clock generator
 should sit at the south-west corner of each copy, because the core clock's
 insertion delay limit assumes entry there. The chip balances against the
-clock tree delays of the timing views, which give 1.62 to 1.97 ns for
-``clk_core`` at the slow corner and 0.68 to 0.85 ns at the fast corner. In
-shift mode all three clock ports carry the 25 MHz test clock.
+clock tree delays of the timing views, which give for ``clk_core`` 1.62 to
+1.97 ns at the slow corner and 0.68 to 0.85 ns at the fast corner in A0 and
+A1, 1.93 to 2.46 ns and 0.77 to 1.00 ns in B0, and 1.94 to 2.47 ns and 0.77
+to 1.01 ns in ECO 1. In shift mode all three clock ports carry the 25 MHz
+test clock.
 
 Port budgets
 ------------
