@@ -67,11 +67,12 @@ reset_runs:
 	  $(MAKE) --no-print-directory reset_runs_$$revision || status=1; \
 	done; exit $$status
 
-# ECO 1's sweeps on a final netlist, zero-delay from a random start state, as eco1_benches_final plays its runs
+# ECO 1's sweeps on a final netlist, zero-delay from a random start state, as eco1_benches_final plays its runs.
+# ifft_reset_zone_end took 649 s alone on the machine and over 1,500 s beside CI, so a run has an hour
 RESET_NETLIST ?= $(ECO1)/final/dlmap.v
 
 reset_runs_eco1_final: $(RESET_RUNS)/eco1/reset_runs.toml $(RESET_NETLIST)
 	python3 checks/benches.py --config $< --work $(RESET_RUNS)/eco1/benches_final --netlist $(RESET_NETLIST) \
-	  --bench dlmap_reset_tb --runs '$(RESET_NETLIST_TESTS)' --seconds 1500 \
+	  --bench dlmap_reset_tb --runs '$(RESET_NETLIST_TESTS)' --seconds 3600 \
 	  -- $(call simulate_netlist_started,{files},{top},1,dlmap) +define+DLMAP_NETLIST +revision=eco1 \
 	  +tones=$(RESET_RUNS)/eco1/src/tests/reset_runs/tones.hex
