@@ -1009,23 +1009,28 @@ ECO left, and on a difference between the removed fill and the ECO's list.
    :header-rows: 1
 
    * - Check on ECO 1
-     - Result (runs eco1-function, eco1-layout)
+     - Result (run eco1-mends)
    * - testbench runs, both testbenches and the extra runs
-     - 30 of 30 pass (31 of 32 with the two reset runs of release 1.5, and
-       ``eco1_limit_reset`` a listed miss)
-   * - reset runs on the final netlist
-     - ``eco1_zone_abandon`` passes in 427 s, ``eco1_limit_reset`` a listed
-       miss (run handoff-views)
+     - 37 of 37 pass
+   * - reset runs on the RTL, and ECO 1's sweeps on the final netlist
+     - 18 of 18 pass, and the three sweeps pass on the final netlist
+   * - directed runs on the final netlist
+     - ``eco1_zone_abandon`` passes in 1,119 s, ``eco1_limit_reset`` in
+       29.7 s
    * - lockstep with B0, ports
-     - 23 of 23 runs, 6,081,518 compares, no mismatch, 4,228 excused
+     - 6 of 6 runs (31 of 37 left out), 604,459 compares, no mismatch,
+       168,359 excused after ``rst_core_n``
    * - lines and branches
-     - 99.4% and 98.2%
+     - 99.2% and 97.8% by ECO 1's own testbench
    * - mutants, all and control logic
-     - 28 of 30 and 19 of 20, B0's survivors
+     - 93.3% and 95.0%: two survivors over all modules (``turbo`` of
+       ``enc_read_order`` stuck at 1, a row compare of a crossbar queue's
+       column gate), and in control logic B0's mutant 94
    * - zone cycles, lanes, handoff cycles, zone total
      - 420, 8, 8 and 448, as for B0
    * - faults planted in ``regs``
-     - each of ten fails at least one new run
+     - each of ten fails at least one run of the zone limit (run
+       eco1-function)
 
 ``make eco1_benches_final`` plays ``eco1_zone_abandon`` and
 ``eco1_limit_reset`` on the final netlist with the kit's cell models,

@@ -15,7 +15,7 @@ shows the region of ECO 1 with its added cells lit, drawn by
 ``flow/picture_region.tcl`` (``make eco1_picture``). ``layout.png`` is shown
 in record closure-a0, ``layout-b0.png`` in b0-gating-signoff and b0-vs-a0,
 and ``layout-eco1.png`` in eco1-layout. ``layout-whole.png``, ECO 1's final
-layout, is shown at the top of the README.
+layout of run eco1-mends, is shown at the top of the README.
 
 Each run that decided something has a record here, and ``signoff.csv``
 holds the recorded figures of all four revisions, against which sign-off's
@@ -381,3 +381,16 @@ record check compares.
      - 0
      - final DEF of A0, A1 and B0 equal to release 1.5
      - ``release-1.6.rst``
+   * - eco1-mends
+     - de0416b
+     - ECO 1's mends of the descriptor link and the cluster renumbering on
+       B0's routed database: 167 cells, 319 nets routed again, equivalence
+       with the changed RTL, whole sign-off PASS, every own check of ECO 1,
+       CI on 636eb87
+     - +0.099
+     - 0.00
+     - +0.057
+     -
+     - 0
+     - 2,219,815
+     - ``eco1-mends.rst``
