@@ -546,10 +546,10 @@ one group would not hold.
 
 ``QUEUE_DEPTH = 3*LANES`` (24 entries at 8 lanes, threshold 10) is chosen
 from the issue order: the workload's last zone (``DL_PermBase`` 29, first
-symbol 15) takes 448 cycles at this depth against 952 at ``2*LANES`` in ECO 1, where
-the threshold of 2 stalls on ordinary collisions. A stalled lane presents
-nothing in the next cycle. All lanes stall together and stay in step, so no
-tone is dropped.
+symbol 15) takes 448 cycles at this depth against 952 at ``2*LANES`` in ECO 1
+(run eco1-mends), where the threshold of 2 stalls on ordinary collisions. A
+stalled lane presents nothing in the next cycle. All lanes stall together
+and stay in step, so no tone is dropped.
 
 A tone that meets neither a stall nor a waiting queue is written to its bank
 at most 10 core cycles after the read that delivers its first bit.
