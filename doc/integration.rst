@@ -220,8 +220,8 @@ Power by corner
 
 The tables give the workload's power at each corner, from sign-off's power
 and IR checks run at that corner with its Liberty files and extracted
-parasitics (run power-corners, and release 1.6 for ECO 1 with its reset
-stages). The activity is the same at every corner,
+parasitics (run power-corners, and run eco1-mends for ECO 1). The activity
+is the same at every corner,
 because the workload is simulated without cell delays, and glitch power is
 left out. The block has one supply, so ``VDD`` and ``VSS`` each carry the
 total power over the corner's supply voltage, and with the clocks stopped
@@ -378,32 +378,32 @@ revision. ``make power_corners`` writes each table as
      - Static drop (%)
    * - ``slow_1p08V_125C``
      - 1.08
-     - 5.19
-     - 2.89
+     - 5.21
+     - 2.90
      - 0.075
-     - 8.16
+     - 8.18
      - 0.897
-     - 7.55
-     - 69.1
+     - 7.58
+     - 69.2
      - 0.08
    * - ``typ_1p20V_25C``
      - 1.20
-     - 6.35
-     - 3.40
+     - 6.38
+     - 3.41
      - 0.016
-     - 9.77
+     - 9.80
      - 0.994
-     - 8.14
+     - 8.17
      - 13.6
      - 0.08
    * - ``fast_1p32V_m40C``
      - 1.32
-     - 7.91
-     - 3.93
+     - 7.94
+     - 3.94
      - 0.037
-     - 11.88
+     - 11.92
      - 1.308
-     - 9.00
+     - 9.03
      - 28.2
      - 0.08
 
@@ -828,5 +828,5 @@ reset synchronizers follow their second stages in chains 5 (719 flops), 14
 chains must be made again from ECO 1's netlist; the other 11 chains keep
 B0's lengths and order. The limit and the flag hold
 their value through ``rst_ifft_n`` and ``rst_reg_n`` and clear on
-``rst_core_n``. The power on the workload is 9.77 mW, against B0's 9.74 mW,
+``rst_core_n``. The power on the workload is 9.80 mW, against B0's 9.74 mW,
 and the spare clusters stay unused for a metal-only fix after tapeout.
