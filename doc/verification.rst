@@ -1115,7 +1115,7 @@ are of (reset, source flop, destination) triples, so a bus counts once a bit.
      - 2,513
      - 2,513
      - 2,442
-     - 2,442
+     - 2,562
    * - ``encoder_datapath``
      - rst_core_n
      - held
@@ -1150,7 +1150,7 @@ are of (reset, source flop, destination) triples, so a bus counts once a bit.
      - 87,950
      - 87,950
      - 87,814
-     - 43,915
+     - 43,699
    * - ``coded_buffer_reads``
      - rst_core_n, rst_ifft_n
      - held
@@ -1241,7 +1241,7 @@ are of (reset, source flop, destination) triples, so a bus counts once a bit.
      - 92,606
      - 92,606
      - 92,085
-     - 48,037
+     - 47,941
    * - by class
      -
      - hazard
@@ -1255,7 +1255,7 @@ are of (reset, source flop, destination) triples, so a bus counts once a bit.
      - 48,345
      - 48,345
      - 48,068
-     - 47,931
+     - 47,835
    * - by reset
      -
      - ``rst_ifft_n``
@@ -1271,7 +1271,10 @@ are of (reset, source flop, destination) triples, so a bus counts once a bit.
      - 3
      - 3
 
-The four hazards of A0, A1 and B0 are the errata of the integration notes
+The counts of A0, A1 and B0 come from run reset-crossings and ECO 1's from
+its layout of run eco1-mends, in which the descriptor link's masked FIFO
+entries join ``message_assembly`` and the tied renumbering leaves
+``zone_sweep`` 216 crossings fewer. The four hazards of A0, A1 and B0 are the errata of the integration notes
 (Riverside-DLMAP integration notes, section Errata of the released
 revisions). In ECO 1 the zone sweep, the read side and the acknowledge
 synchronizer are cleared on edges of their own clocks, so those crossings
