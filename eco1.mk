@@ -10,8 +10,9 @@ include eco/eco1_source.mk
 # them are named here with --miss, played beside the others and kept out of sign-off's runs
 ECO1_MISSES = --pending signoff/pending --revision eco1
 
+# eco1_flag_sweep and eco1_limit_sweep take about two minutes each beside CI's other lanes, so each run may take ten
 eco1_benches: eco1_source
-	python3 checks/benches.py --config signoff/dlmap_b0_eco1.toml --work $(ECO1)/benches $(ECO1_MISSES) \
+	python3 checks/benches.py --config signoff/dlmap_b0_eco1.toml --work $(ECO1)/benches $(ECO1_MISSES) --seconds 600 \
 	  -- $(call simulate,{files},{top},1)
 
 # ECO 1's reset runs on a final netlist, zero-delay from a random start state
