@@ -243,6 +243,13 @@ alone. It built A0, A1, B0 and ECO 1 again and passed every check of its
 lanes, ECO 1's current density, the antenna figures of all four LEF views on
 203 signal pins each and the 24 timing views (worst difference 3.5 ps).
 
+A CI run of commit 46efdfb then failed in ECO 1's lane: ``eco1_limit_sweep``
+ran into the player's limit of 120 s beside the other lanes, where
+``eco1_flag_sweep`` took 114 s, after 91.9 s in the run above. With ten
+minutes a run (commit c689eec), CI on a clean clone of c689eec passed in
+3,783 s alone on the machine, with ``eco1_limit_sweep`` at 114.1 s and 37 of
+37 runs passing.
+
 Not run on this layout: the kit's whole DRC deck with its extra rules (the
 sign-off's DRC ran without them, as for every release above 10,000 cells),
 and ``make handoff``. B0 was laid out again from the committed files for this
