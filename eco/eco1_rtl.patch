@@ -1,15 +1,16 @@
 diff -ruN a/rtl/desc_in.sv b/rtl/desc_in.sv
 --- a/rtl/desc_in.sv
 +++ b/rtl/desc_in.sv
-@@ -6,6 +6,7 @@
+@@ -6,6 +6,8 @@
    output logic        desc_ready,
    input  logic [63:0] desc_data,
    input  logic        desc_last,
 +  input  logic        frame_queued,
++  output logic        link_full,
    output logic        out_valid,
    input  logic        out_ready,
    output logic [63:0] out_data,
-@@ -29,6 +30,9 @@
+@@ -29,6 +31,9 @@
    logic        clk_skid_valid;
    logic        clk_ready;
    logic        clk_move;
@@ -19,15 +20,19 @@ diff -ruN a/rtl/desc_in.sv b/rtl/desc_in.sv
  
    assign accept = desc_valid & desc_ready;
    assign pop = out_valid & out_ready;
-@@ -65,6 +69,24 @@
+@@ -65,6 +70,28 @@
      end
    end
  
 +  // frames that await descriptors on the link: queued by a strobe, ended by
 +  // their word with desc_last. The word in the skid register moved in the
 +  // port cycle of the strobe that frame_queued shows, so a frame queued in
-+  // this cycle is open for it. At most eight frames are queued.
++  // this cycle is open for it.
 +  assign skid_open = open_frames != 4'd0 || frame_queued;
++
++  // msg_asm queues a strobe only while fewer than eight frames are open, so
++  // the count never passes eight and bit 3 alone marks eight
++  assign link_full = open_frames[3];
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -44,7 +49,7 @@ diff -ruN a/rtl/desc_in.sv b/rtl/desc_in.sv
    // fifo
    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
      clock_gate u_gate_entry (
-@@ -77,7 +99,7 @@
+@@ -77,7 +104,7 @@
      logic [64:0] word;
  
      always_ff @(posedge entry_clk[i]) begin
@@ -102,31 +107,34 @@ diff -ruN a/rtl/dlmap.sv b/rtl/dlmap.sv
  
    // scan chains are stitched in layout
    assign scan_out = '0;
-@@ -178,6 +186,7 @@
+@@ -178,6 +186,8 @@
    logic        desc_out_ready;
    logic [63:0] desc_out_data;
    logic        desc_out_last;
 +  logic        frame_queued;
++  logic        link_full;
  
    desc_in u_desc_in (
      .clk        (clk_core),
-@@ -187,6 +196,7 @@
+@@ -187,6 +197,8 @@
      .desc_ready (desc_ready),
      .desc_data  (desc_data),
      .desc_last  (desc_last),
 +    .frame_queued (frame_queued),
++    .link_full  (link_full),
      .out_valid  (desc_out_valid),
      .out_ready  (desc_out_ready),
      .out_data   (desc_out_data),
-@@ -263,6 +273,7 @@
+@@ -263,6 +275,8 @@
      .msg_ul_bytes1       (msg_ul_bytes1),
      .frame_accept        (frame_accept),
      .frame_drop          (frame_drop),
 +    .frame_queued        (frame_queued),
++    .link_full           (link_full),
      .desc_unknown        (desc_unknown),
      .assembling          (assembling),
      .msg_overflow        (msg_overflow)
-@@ -616,6 +627,7 @@
+@@ -616,6 +630,7 @@
    read_side u_read_side (
      .clk             (clk_ifft),
      .rst_n           (rst_ifft_zone_sync_n),
@@ -218,22 +226,138 @@ diff -ruN a/rtl/lane.sv b/rtl/lane.sv
 diff -ruN a/rtl/msg_asm.sv b/rtl/msg_asm.sv
 --- a/rtl/msg_asm.sv
 +++ b/rtl/msg_asm.sv
-@@ -44,6 +44,7 @@
+@@ -44,6 +44,8 @@
    output logic [9:0]  msg_ul_bytes1,
    output logic        frame_accept,
    output logic        frame_drop,
 +  output logic        frame_queued,
++  input  logic        link_full,
    output logic        desc_unknown,
    output logic        assembling,
    (* keep *) output logic msg_overflow
-@@ -189,6 +190,7 @@
-   assign queue_push = open_frame & ~queue_full;
+@@ -89,7 +91,6 @@
+   logic           next_buffer;
+   logic           queue_push;
+   logic           queue_pop;
+-  logic           queue_full;
+   logic           queue_empty;
+   logic           head_drop;
+   logic           head_buffer;
+@@ -186,9 +187,13 @@
+ 
+   // buffer states
+   assign open_frame = frame_strobe & ctl_enable;
+-  assign queue_push = open_frame & ~queue_full;
++  // a strobe is queued while fewer than eight frames await descriptors on
++  // the link (desc_in's count); frames whose descriptors have all moved
++  // stay in the queue until assembled and do not count
++  assign queue_push = open_frame & ~link_full;
    assign frame_accept = queue_push & ~taken[next_buffer];
    assign frame_drop = open_frame & ~frame_accept;
 +  assign frame_queued = queue_push;
    assign capture[0] = frame_accept & ~next_buffer;
    assign capture[1] = frame_accept & next_buffer;
    assign finished[0] = (state == DONE) & ~work_buffer;
+@@ -249,7 +254,6 @@
+     .push_drop   (taken[next_buffer]),
+     .push_buffer (next_buffer),
+     .pop         (queue_pop),
+-    .full        (queue_full),
+     .empty       (queue_empty),
+     .head_drop   (head_drop),
+     .head_buffer (head_buffer)
+diff -ruN a/rtl/msg_frames.sv b/rtl/msg_frames.sv
+--- a/rtl/msg_frames.sv
++++ b/rtl/msg_frames.sv
+@@ -6,38 +6,58 @@
+   input  logic push_drop,
+   input  logic push_buffer,
+   input  logic pop,
+-  output logic full,
+   output logic empty,
+   output logic head_drop,
+   output logic head_buffer
+ );
+ 
+-  localparam int DEPTH = 8;
+-
+-  logic [DEPTH-1:0][1:0] entry;
+-  logic [2:0] write_index;
+-  logic [2:0] read_index;
++  // a frame leaves the queue when its desc_last leaves the descriptor FIFO
++  // (dropped) or when its messages are built (accepted). It holds up to eight
++  // frames that await descriptors on the link, four whose desc_last waits in
++  // the descriptor FIFO and the one being assembled: 13, in two banks of 8
++  localparam int BANK = 8;
++
++  logic [BANK-1:0][1:0] entry;
++  logic [BANK-1:0][1:0] entry_high;
++  logic [3:0] write_index;
++  logic [3:0] read_index;
+   logic [3:0] count;
+   logic       clk_push;
++  logic       clk_push_high;
+   logic       clk_move;
+ 
+-  // frames waiting for their descriptors, in strobe order
++  // frames in strobe order, each bank clocked only for its own pushes
+   clock_gate u_gate_push (
+     .clk         (clk),
+-    .enable      (push | !rst_n),
++    .enable      ((push & ~write_index[3]) | !rst_n),
+     .test_enable (scan_en),
+     .gated_clk   (clk_push)
+   );
+ 
++  clock_gate u_gate_push_high (
++    .clk         (clk),
++    .enable      ((push & write_index[3]) | !rst_n),
++    .test_enable (scan_en),
++    .gated_clk   (clk_push_high)
++  );
++
+   always_ff @(posedge clk_push or negedge rst_n) begin
+     if (!rst_n) begin
+       entry <= '0;
+     end else begin
+-      entry[write_index] <= {push_drop, push_buffer};
++      entry[write_index[2:0]] <= {push_drop, push_buffer};
++    end
++  end
++
++  always_ff @(posedge clk_push_high or negedge rst_n) begin
++    if (!rst_n) begin
++      entry_high <= '0;
++    end else begin
++      entry_high[write_index[2:0]] <= {push_drop, push_buffer};
+     end
+   end
+ 
+-  // pointers and count
++  // pointers and count; the count stays at 13 or below, so four bits hold it
+   clock_gate u_gate_move (
+     .clk         (clk),
+     .enable      (push | pop | !rst_n),
+@@ -51,15 +71,14 @@
+       read_index  <= '0;
+       count       <= '0;
+     end else begin
+-      write_index <= write_index + 3'(push);
+-      read_index  <= read_index + 3'(pop);
++      write_index <= write_index + 4'(push);
++      read_index  <= read_index + 4'(pop);
+       count       <= count + 4'(push) - 4'(pop);
+     end
+   end
+ 
+-  assign full = count == 4'(DEPTH);
+   assign empty = count == 4'd0;
+-  assign head_drop = entry[read_index][1];
+-  assign head_buffer = entry[read_index][0];
++  assign head_drop = read_index[3] ? entry_high[read_index[2:0]][1] : entry[read_index[2:0]][1];
++  assign head_buffer = read_index[3] ? entry_high[read_index[2:0]][0] : entry[read_index[2:0]][0];
+ 
+ endmodule
 diff -ruN a/rtl/read_side.sv b/rtl/read_side.sv
 --- a/rtl/read_side.sv
 +++ b/rtl/read_side.sv
