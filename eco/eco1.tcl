@@ -883,6 +883,7 @@ foreach gate_name {zone_limit zone_late} port {clk_limit clk_late} levels {1 0} 
 
 source [file join [file dirname [info script]] eco1_resets.tcl]
 source [file join [file dirname [info script]] eco1_descriptors.tcl]
+source [file join [file dirname [info script]] eco1_frames.tcl]
 source [file join [file dirname [info script]] eco1_clusters.tcl]
 
 # fill under the new cells goes, and a fill cell only partly covered is replaced on the sites left over
@@ -942,7 +943,7 @@ proc scan_successor {net} {
 }
 
 set new_flops [lmap inst $new_cells {
-    expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] && $inst ni $reset_flops && $inst ni $link_flops ? $inst : [continue]} }]
+    expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] && $inst ni $reset_flops && $inst ni $link_flops && $inst ni $frames_flops ? $inst : [continue]} }]
 set flop_x 0
 set flop_y 0
 foreach inst $new_flops {
@@ -1016,7 +1017,7 @@ foreach inst [concat $new_cells $new_fill] {
 }
 
 # chain listing: every chain walked from its first flop, lengthened by the zone limit's 17 flops, the reset
-# stages and the open frame count
+# stages, the open frame count and the frame queue's second bank and pointer bits
 proc next_in_chain {inst} {
     set nets [list [pin_net $inst Q]]
     for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
@@ -1076,7 +1077,7 @@ foreach line $listing {
     }
     lappend chains_out "chain $number $clock $count $first $last"
 }
-set added [expr {[llength $chain_order] + [llength $reset_flops] + [llength $link_flops]}]
+set added [expr {[llength $chain_order] + [llength $reset_flops] + [llength $link_flops] + [llength $frames_flops]}]
 if {$grown != $added} {
     error "eco: the chains grow by $grown flops, $added were added"
 }
@@ -1170,12 +1171,12 @@ foreach corner {slow fast} {
     }
 }
 note "new clock sinks, slow corner (ns): late, early"
-foreach inst [concat $new_flops $reset_flops $link_flops] {
+foreach inst [concat $new_flops $reset_flops $link_flops $frames_flops] {
     set pin [get_pins "[$inst getName]/CLK"]
     note [format "  %-40s %7.3f %7.3f" [plain [$inst getName]] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }
 # the third reset stages share their second stage's leaf, so only the core's is held to the window
-set core_sinks [lmap inst [concat $new_flops $reset_flops $link_flops] {
+set core_sinks [lmap inst [concat $new_flops $reset_flops $link_flops $frames_flops] {
     expr {[string match u_rst_ifft_zone.* [$inst getName]] || [string match u_reg_if.* [$inst getName]] ? [continue] : $inst} }]
 lassign [clock_window [lmap inst $core_sinks { get_pins "[$inst getName]/CLK" }]] new_earliest new_latest
 lassign [clock_window $clock_pins] earliest latest
@@ -1196,7 +1197,7 @@ foreach net [dict values $tap] {
     }
 }
 note "worst paths through the patch, func mode (ns): setup slow, hold fast"
-foreach inst [concat $new_flops $reset_flops $link_flops] {
+foreach inst [concat $new_flops $reset_flops $link_flops $frames_flops] {
     foreach pin {D Q} {
         set pins [get_pins "[$inst getName]/$pin"]
         note [format "  %-44s %7.3f %7.3f" "[plain [$inst getName]]/$pin" [worst_slack slow max -through $pins] \

@@ -103,10 +103,6 @@ set strobe [pin_net [instance {frame_strobe_q$_DFF_PP0_}] Q]
 set enable [pin_net [instance {u_regs.ctl_enable$_DFF_PP0_}] Q]
 set skid_valid_flop [instance {u_desc_in.skid_valid$_DFF_PP0_}]
 set skid_valid [pin_net $skid_valid_flop Q]
-set queue_count {}
-for {set bit 0} {$bit < 4} {incr bit} {
-    lappend queue_count [pin_net [instance "u_msg_asm.u_frames.count\[$bit\]\$_DFF_PP0_"] Q]
-}
 
 # the count of open frames, ungated, since it moves with a strobe or a word
 set open_count {}
@@ -126,11 +122,10 @@ for {set bit 0} {$bit < 4} {incr bit} {
     lappend open_count $net
 }
 
-# a frame queued in this cycle: a strobe with CONTROL.enable and fewer than eight frames in the queue
-set queue_low [link_gate queue_low sg13g2_nor3_1 Y [list A [link_input [lindex $queue_count 0] 1] \
-    B [link_input [lindex $queue_count 1] 1] C [link_input [lindex $queue_count 2] 1]]]
-set queue_room [link_gate queue_room sg13g2_nand2_1 Y [list A [link_input [lindex $queue_count 3] 1] B $queue_low]]
-set queued_n [link_gate frame_queued_n sg13g2_nand3_1 Y [list A [link_input $strobe 1] B [link_input $enable 1] C $queue_room]]
+# a frame queued in this cycle: a strobe with CONTROL.enable and fewer than eight frames open on the link. the
+# count stops at eight, so its bit 3 alone marks eight
+set link_room [link_gate link_room sg13g2_inv_1 Y [list A [lindex $open_count 3]]]
+set queued_n [link_gate frame_queued_n sg13g2_nand3_1 Y [list A [link_input $strobe 1] B [link_input $enable 1] C $link_room]]
 set queued [link_gate frame_queued sg13g2_inv_1 Y [list A $queued_n]]
 
 # the word in the skid register belongs to a frame when one is open or queued in this cycle

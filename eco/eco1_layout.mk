@@ -20,7 +20,7 @@ $(ECO1)/patch/patch.tcl: $(BUILD)/stamps/eco1_patch.sum
 # the ECO on B0's routed database, then the stock final report and GDS merge as flow variant eco1
 $(BUILD)/stamps/eco1_layout.sum: FORCE | $(B0)/final/dlmap.gds $(ECO1)/patch/patch.tcl
 	@$(call fingerprint,$(B0)/final/dlmap.odb $(B0_RESULTS)/6_final.sdc $(B0)/place/scan_chains.txt $(ECO1)/patch/patch.tcl \
-	  constraints/dlmap.sdc eco/eco1.tcl eco/eco1_resets.tcl eco/eco1_descriptors.tcl eco/eco1_clusters.tcl eco/eco1_layout.mk tools/hooks/router_checks.tcl flow/config.mk flow/b0.mk flow/hooks/global_route.tcl tools/flow.mk tools/eco1.mk)
+	  constraints/dlmap.sdc eco/eco1.tcl eco/eco1_resets.tcl eco/eco1_descriptors.tcl eco/eco1_frames.tcl eco/eco1_clusters.tcl eco/eco1_layout.mk tools/hooks/router_checks.tcl flow/config.mk flow/b0.mk flow/hooks/global_route.tcl tools/flow.mk tools/eco1.mk)
 
 eco1_layout: b0_layout eco1_patch
 	$(MAKE) --no-print-directory $(ECO1)/final/dlmap.gds
