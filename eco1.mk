@@ -10,10 +10,12 @@ include eco/eco1_source.mk
 # them are named here with --miss, played beside the others and kept out of sign-off's runs
 ECO1_MISSES = --pending signoff/pending --revision eco1
 
-# eco1_flag_sweep and eco1_limit_sweep take about two minutes each beside CI's other lanes, so each run may take ten
+# eco1_flag_sweep and eco1_limit_sweep take about two minutes each beside CI's other lanes, so each run may take ten.
+# DLMAP_PROBES turns on the directed testbench's checks of the frame queue's depth, which read the RTL's hierarchy
+# and so stay out of sign-off's runs of the same testbench
 eco1_benches: eco1_source
 	python3 checks/benches.py --config signoff/dlmap_b0_eco1.toml --work $(ECO1)/benches $(ECO1_MISSES) --seconds 600 \
-	  -- $(call simulate,{files},{top},1)
+	  -- $(call simulate,{files},{top},1) +define+DLMAP_PROBES
 
 # ECO 1's reset runs on a final netlist, zero-delay from a random start state
 ECO1_NETLIST ?= $(ECO1)/final/dlmap.v

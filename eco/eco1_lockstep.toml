@@ -40,6 +40,8 @@ runs = [
   "dlmap_tb:+test=eco1_renumbering",
   "dlmap_directed_tb:+test=context_write",
   "dlmap_directed_tb:+test=eco1_permbase",
+  "dlmap_directed_tb:+test=eco1_frame_queue",
+  "dlmap_directed_tb:+test=eco1_queue_depth",
 ]
 
 # ECO 1 discards such a word where B0 can count it into the next frame. the words after the core resets are
@@ -56,4 +58,13 @@ runs = [
   "dlmap_directed_tb:+test=eco1_ignored_strobe",
   "dlmap_directed_tb:+test=eco1_stray_words",
   "dlmap_directed_tb:+test=eco1_early_word",
+]
+
+# B0 refuses a strobe while eight frames wait in its frame queue, whatever their words, so the refused frame's words
+# can end a later frame. ECO 1 counts only the frames still open on the link
+[[left_out]]
+reason = "strobes that B0 refuses while eight frames are queued, fewer than eight of them open on the link"
+runs = [
+  "dlmap_directed_tb:+test=eco1_frame_queue",
+  "dlmap_directed_tb:+test=eco1_queue_depth",
 ]
