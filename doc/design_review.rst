@@ -535,6 +535,22 @@ or run that covers the fault. Runs are those of the top-level testbench
        A0, A1 and B0 keep it as an erratum, and run with ``DL_PermBase`` 0.
      - ``eco1_permbase``, ``eco1_renumbering`` and the model test of the
        first zone's clusters (run eco1-mends)
+   * - F3
+     - Found after release 1.6. While a frame of 240 IEs was assembled and
+       the one-word streams of the next four frames waited in the
+       descriptor FIFO, a ninth strobe found ``msg_frames`` holding eight
+       frames, only three of which awaited descriptors, and was dropped
+       without being queued. The tenth frame then carried the ninth frame's
+       IE and none of its own: 476 of its 4,096 tones were wrong (472 in
+       A0).
+     - serious
+     - In ECO 1, ``msg_asm`` queues a strobe while ``desc_in`` counts fewer
+       than eight frames open on the link, and ``msg_frames`` has 16 entries
+       in two banks, of which at most 13 are used. A0, A1 and B0
+       keep the fault as an erratum, and the MAC gives at most eight strobes
+       after a ``STATUS`` read that shows ``assembling`` at 0.
+     - ``eco1_frame_queue``, ``eco1_queue_depth`` and the directed
+       testbench's assertion on the count of ``msg_frames`` (run @@FIG run@@)
 
 Figures that the review checked and found consistent: macro areas (1.076 mm2
 from the kit's LEF), the 3,360-tone zone and the bank addressing, coded and
@@ -589,7 +605,7 @@ bypassed, the minimum lengths (44.64 ns is 5.8 core, 4 IFFT and 2.2
 register cycles), and the ECO rules and equivalence proof for an added
 synchronizer stage.
 
-Rows F1 and F2 were found after release 1.6 by inputs worked through the
-ports against the interface and the standard. Both faults are in every
-revision, ECO 1 mends them, and the integration notes list them among the
-errata of A0, A1 and B0.
+Rows F1 to F3 were found after release 1.6 by inputs worked through the
+ports against the interface and, for F2, the standard. The three faults are
+in every revision, ECO 1 mends them, and the integration notes list them
+among the errata of A0, A1 and B0.

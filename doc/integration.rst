@@ -573,8 +573,8 @@ The block's bank writes are not among them: only the write enable of each
 bank write register has a reset, and address and data hold their value, so
 a write that a reset cuts lands whole or not at all.
 
-Two faults of the function are in A0, A1 and B0 as well, and ECO 1 mends
-both.
+Three faults of the function are in A0, A1 and B0 as well, and ECO 1 mends
+all three.
 
 .. list-table::
    :header-rows: 1
@@ -604,6 +604,27 @@ both.
        terminal finds no FCH. Pilots are where the standard puts them.
      - Run these revisions with ``DL_PermBase`` 0 in ``FRAME_CTX``, where
        the lanes and the standard agree.
+   * - The assembler's frame queue keeps an accepted frame until its
+       messages are built and a dropped frame until the assembler takes its
+       ``desc_last``, and a strobe finds no room while it holds eight. The
+       frame being assembled and frames whose last word waits in the
+       descriptor FIFO count against the eight.
+     - A strobe can be refused while fewer than eight frames await
+       descriptors. It is counted as dropped and sets
+       ``STATUS.frame_dropped``. The assembler takes the refused frame's
+       words as those of the next queued frame, or discards them while none
+       is queued, and a ``desc_last`` among them ends that frame early. In
+       one case a frame of 240 IEs is assembled while the one-word streams
+       of the next four frames wait in the FIFO and three more frames await
+       descriptors. The ninth strobe is refused, and the tenth, given once a
+       buffer is free, goes on air with the ninth frame's UL-MAP IE and none
+       of its own (472 of its 4,096 tones differ in A0).
+     - The MAC counts its frame strobes from the rise of ``reg_req`` for the
+       last ``STATUS`` read that returned ``assembling`` at 0, and gives no
+       strobe that would take the count past eight. The queue is empty while
+       ``assembling`` is 0, so it then holds only frames strobed since that
+       read, and a strobe given while the read is under way is counted
+       because the core may perform the read after it.
 
 Scan
 ----
@@ -785,21 +806,24 @@ b0-signoff for release 1.1 and b0-gating-signoff for release 1.2).
 ECO 1 of B0
 -----------
 
-ECO 1 is B0 with a zone time limit, reset stages and the mends of the two
+ECO 1 is B0 with a zone time limit, reset stages and the mends of the three
 faults of the function that the errata give, made on B0's routed database.
 Its die,
 pins, supply straps, macros and every B0 cell keep their places, so the
 chip's floorplan and its routes to the block stay as for B0. Its LEF view
 has B0's size and the same pins, and differs only in the obstructions over
 the core. The GDS, netlist, SPEF and timing views are ECO 1's own (``make
-handoff`` writes them under ``build/handoff/eco1``), since 167 cells and
-319 nets were added or routed again inside the block.
+handoff`` writes them under ``build/handoff/eco1``), since 242 cells and
+415 nets were added or routed again inside the block.
 
 The ports, their timing and the modes are those of B0. The behaviour at the
 ports is B0's apart from the read data of two registers, the port cycles
 after a reset that section Resets gives, the tones of a zone with
-``DL_PermBase`` not 0, which sit where IEEE Std 802.16e-2005 puts them, and
-descriptor words that move with no frame open, which ECO 1 discards.
+``DL_PermBase`` not 0, which sit where IEEE Std 802.16e-2005 puts them,
+descriptor words that move with no frame open, which ECO 1 discards, and
+strobes that B0 refuses while fewer than eight frames await descriptors,
+which ECO 1 queues. ECO 1 refuses a strobe only while eight frames await
+descriptors.
 
 .. list-table::
    :header-rows: 1
@@ -819,14 +843,16 @@ descriptor words that move with no frame open, which ECO 1 discards.
      - ``zone_late``: set when a zone's total exceeds a limit that is not
        0, cleared by writing 1
 
-Firmware that writes no limit and runs with ``DL_PermBase`` 0 sees B0's
-behaviour, apart from ``ID``. The 17 flops of the zone limit are scan flops
-in chain 4, which grows from 718 to 735 flops, the three third stages of the
-reset synchronizers follow their second stages in chains 5 (719 flops), 14
-(291) and 15 (82), and the four flops that count the open frames follow
-``u_desc_in.skid_valid`` in chain 0 (722), so test patterns for those five
-chains must be made again from ECO 1's netlist; the other 11 chains keep
-B0's lengths and order. The limit and the flag hold
-their value through ``rst_ifft_n`` and ``rst_reg_n`` and clear on
-``rst_core_n``. The power on the workload is 9.80 mW, against B0's 9.74 mW,
-and the spare clusters stay unused for a metal-only fix after tapeout.
+Firmware that writes no limit, runs with ``DL_PermBase`` 0 and keeps to the
+MAC's rules of the errata sees B0's behaviour, apart from ``ID``. The 17
+flops of the zone limit are scan flops in chain 4, which grows from 718 to
+735 flops, the three third stages of the reset synchronizers follow their
+second stages in chains 5 (719 flops), 14 (291) and 15 (82), the four flops
+that count the open frames follow ``u_desc_in.skid_valid`` in chain 0
+(722), and the frame queue's 18 flops follow
+``u_msg_asm.u_frames.write_index[2]`` in chain 2 (736), so test patterns for
+those six chains must be made again from ECO 1's netlist; the other 10
+chains keep B0's lengths and order. The limit and the flag hold their value
+through ``rst_ifft_n`` and ``rst_reg_n`` and clear on ``rst_core_n``. The
+power on the workload is @@FIG power@@ mW, against B0's 9.74 mW, and the
+spare clusters stay unused for a metal-only fix after tapeout.

@@ -62,7 +62,8 @@ and the reset synchronizers. Each module stands in its own file
      - message assembly into the message buffers
    * - ``msg_frames``
      - 1
-     - queue of up to eight frames awaiting their descriptors
+     - queued frames in strobe order, from the strobe until assembled or
+       discarded
    * - ``msg_pack``
      - 1
      - placement of one IE into two buffer words with byte masks
@@ -706,7 +707,9 @@ and counts in ``open_frames`` the frames that await descriptors on the
 link. When the count is 0 and no frame is queued in the cycle, the skid
 register's word enters the FIFO with its kind and ``desc_last`` cleared, so
 a word that moved with no frame open reaches the assembler as a kind-00
-word and changes nothing.
+word and changes nothing. ``link_full``, bit 3 of the count, goes to
+``msg_asm``. The count never passes eight, because ``msg_asm`` queues no
+strobe while ``link_full`` is 1, so that bit alone marks eight.
 
 msg_asm
 ~~~~~~~
@@ -897,23 +900,44 @@ msg_asm
    * - ``assembling``
      - out
      - 1
-     - level, a frame awaits descriptors
+     - level, ``msg_frames`` holds a frame
    * - ``msg_overflow``
      - out
      - 1
      - registered pulse, kept point
 
-A strobe with ``ctl_enable`` at 1 opens a frame. It is accepted when the
-frame queue has room and the next buffer in the alternating order 0, 1, 0,
-1 is free, and dropped otherwise. A buffer stays taken from its strobe until
-the encoder's ``msg_release``, so a strobe in the release cycle still sees
-it taken. Up to eight frames, accepted or dropped, can await their
-descriptors in ``msg_frames``. A strobe that finds the queue full is counted
-as dropped and is not queued. Descriptors of a dropped frame are taken and
-discarded through its ``desc_last``.
+A strobe with ``ctl_enable`` at 1 opens a frame. It is queued when the
+queue has room, and a queued frame is accepted when the next buffer in the
+alternating order 0, 1, 0, 1 is free and dropped otherwise. A strobe that
+is not queued is counted as dropped, and no descriptors are paired with it.
+A buffer stays taken from its strobe until the encoder's ``msg_release``, so
+a strobe in the release cycle still sees it taken. Descriptors of a dropped
+frame are taken and discarded through its ``desc_last``.
 
-In ECO 1 of B0, ``msg_asm`` also drives ``frame_queued``, a pulse in the
-strobe cycle of every queued frame, accepted or dropped, to ``desc_in``.
+``msg_frames`` holds the buffer and drop bit of each queued frame in strobe
+order. An accepted frame leaves it at ``DONE`` and a dropped frame when the
+assembler takes its ``desc_last``. In A0, A1 and B0 it has eight entries,
+3-bit pointers and a 4-bit count, and a strobe is queued while it holds
+fewer than eight (``full`` at 0). B0 clocks the entries through
+``u_gate_push`` and the pointers and count through ``u_gate_move``. The
+frame being assembled and frames whose ``desc_last`` waits in ``desc_in``
+count against the eight, so a strobe can be refused while fewer than eight
+frames await descriptors (Riverside-DLMAP integration notes, section
+Errata of the released revisions).
+
+In ECO 1 of B0, ``msg_asm`` queues a strobe while ``link_full`` from
+``desc_in`` is 0, so at most eight frames are open on the link, and it
+drives ``frame_queued``, a pulse in the strobe cycle of every queued frame,
+accepted or dropped, to ``desc_in``. ``msg_frames`` then holds up to 13
+frames: eight open on the link, four whose ``desc_last`` waits in the
+descriptor FIFO and one whose last word the assembler has taken, which
+leaves at ``DONE``. The assembler takes no word between a frame's last word
+and ``DONE``, so there is never a second such frame. The queue has 16
+entries in two banks of eight, ``entry`` behind ``u_gate_push`` and
+``entry_high`` behind ``u_gate_push_high``. A push opens the bank that
+``write_index[3]`` chooses, and ``read_index[3]`` chooses the bank of the
+head. Both gates are open in reset. The pointers have four bits and the
+count keeps four, since it never passes 13. The ``full`` output is removed.
 
 ``msg_dl_bytes`` and ``msg_ul_bytes`` count the whole PDU (header, payload
 and CRC) and are valid while ``msg_full`` is 1. The message is written with

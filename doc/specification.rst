@@ -2354,13 +2354,15 @@ at 0x16 and ``STATUS.zone_late`` in bit 6, and ``ID`` reads 0x01 in bits 7:0
 (Riverside-DLMAP interface, sections Registers and Requests that meet).
 ECO 1 also takes the other domains' resets onto clock edges (section
 Resets), discards every descriptor word that moves with no frame open
-(section Descriptors and message assembly), and renumbers the zone's
-clusters as the first DL zone takes them (section Physical subcarrier of a
-data tone). In a zone with ``DL_PermBase`` not 0 the data tones therefore sit
-on other subcarriers than in B0, and the crossbar's stalls and
-``ZONE_TOTAL_CYCLES`` move with them. The workload figures stay 420, 8, 8
-and 448, because its last zone, with ``DL_PermBase`` 29, takes 448 cycles in
-both, and every B0 limit stands, the power goal of 15.0 mW among them.
+(section Descriptors and message assembly), queues every strobe that finds
+fewer than eight frames awaiting their descriptors (section Frames without a
+free buffer), and renumbers the zone's clusters as the first DL zone takes
+them (section Physical subcarrier of a data tone). In a zone with
+``DL_PermBase`` not 0 the data tones therefore sit on other subcarriers than
+in B0, and the crossbar's stalls and ``ZONE_TOTAL_CYCLES`` move with them.
+The workload figures stay 420, 8, 8 and 448, because its last zone, with
+``DL_PermBase`` 29, takes 448 cycles in both, and every B0 limit stands, the
+power goal of 15.0 mW among them.
 
 Because B0's layout is closed, the change is made as an ECO on B0's routed
 database of release 1.2 rather than by running the flow again. New cells go
@@ -2404,27 +2406,46 @@ The read multiplexer gains ``zone_limit`` at 0x16, ``zone_late`` in bit 6 of
 netlist each is an OR into the data input of ``cfg_rdata`` bits 15:0, of a
 term that is only active on a read of 0x00, 0x02 or 0x16.
 
-The patch also changes the descriptor input and the lanes. ``desc_in``
-counts the frames that await descriptors on the link in ``open_frames``
-(four flops on the core reset, ungated, since the count moves with a strobe
-or a word). A frame queued by ``msg_asm`` (``frame_queued``, a strobe with
-``CONTROL.enable`` at 1 and fewer than eight frames queued) adds one, and a
-word with ``desc_last`` that moves while a frame is open takes one away.
-The word in the skid register moved in the port cycle of the strobe that
-``frame_queued`` shows in the same core cycle, so the word belongs to a
-frame when the count is not 0 or a frame is queued in that cycle. A word
-that moved with no frame open enters the FIFO with kind 00 and
-``desc_last`` at 0, which the assembler takes with no effect. Each lane
-drops its ``zone_rotation`` register and takes the physical cluster
-straight from the inverse renumbering.
+The patch also changes the descriptor input, the frame queue and the lanes.
+``desc_in`` counts the frames that await descriptors on the link in
+``open_frames`` (four flops on the core reset, ungated, since the count
+moves with a strobe or a word). A frame queued by ``msg_asm``
+(``frame_queued``, a strobe with ``CONTROL.enable`` at 1 and fewer than
+eight frames open on the link) adds one, and a word with ``desc_last`` that
+moves while a frame is open takes one away. The word in the skid register
+moved in the port cycle of the strobe that ``frame_queued`` shows in the
+same core cycle, so the word belongs to a frame when the count is not 0 or a
+frame is queued in that cycle. A word that moved with no frame open enters
+the FIFO with kind 00 and ``desc_last`` at 0, which the assembler takes with
+no effect. Each lane drops its ``zone_rotation`` register and takes the
+physical cluster straight from the inverse renumbering.
+
+``msg_asm`` queues a strobe while ``desc_in``'s ``link_full`` is 0. The
+count stops at eight, so ``link_full`` is its bit 3 alone. A strobe in the
+port cycle of the ``desc_last`` word that ends one of eight open frames
+still finds eight open, and is counted as dropped without being queued.
+The frame queue ``msg_frames`` keeps an accepted frame until its messages
+are built and a dropped one until the assembler takes its ``desc_last``.
+Besides at most eight open frames it can therefore hold four whose
+``desc_last`` waits in the four-entry descriptor FIFO and one accepted frame
+whose last word the assembler has taken. There is never a second such frame,
+because the assembler takes no word between a frame's last word and the end
+of its assembly. The queue holds at most 13 frames in 16 entries. A second
+bank of eight (``entry_high``) has its own clock gate ``u_gate_push_high``,
+and a fourth bit of each pointer chooses the bank. The first bank's gate
+``u_gate_push`` opens for a push with ``write_index[3]`` at 0 and the new
+one for a push with it at 1, both also in reset. The count keeps its four
+bits, because it never passes 13, and the queue's ``full`` output is
+removed. ``STATUS.assembling`` still reads 1 while the queue holds a frame.
 
 The reference model and the testbench take patches of their own. The
 model gains both registers and the new ``ID`` and renumbers the clusters as
 the lanes do, and its case generator writes every earlier run again and
 three new ones. The case-driven testbench reads its cases from ECO 1's tree
 and expects 0x01 in ``ID`` bits 7:0, and the directed testbench gains the
-cycle-exact runs of the zone limit, the reset stages, the descriptor link
-and the renumbering (Riverside-DLMAP verification, section ECO 1).
+cycle-exact runs of the zone limit, the reset stages, the descriptor link,
+the frame queue and the renumbering (Riverside-DLMAP verification, section
+ECO 1).
 
 Netlist patch
 ~~~~~~~~~~~~~
@@ -2577,18 +2598,18 @@ Descriptor link and lanes
 A third part of the ECO script, after the reset stages, makes the changes
 of the descriptor input and of the lanes on the same database.
 
-The descriptor input takes 26 cells. The four count flops go on the
-nearest ungated ``clk_core`` leaf that already clocks flops and has room for
-four, because a leaf that drives only clock gates gives its sinks an arrival
+The descriptor input takes 25 cells. The four count flops go on the nearest
+ungated ``clk_core`` leaf that already clocks flops and has room for four,
+because a leaf that drives only clock gates gives its sinks an arrival
 earlier than any of B0's registers. Their reset comes through a buffer from
 the nearest net of the core reset tree and their scan enable from the
 nearest net of the ``scan_en`` tree with room, and they follow
-``skid_valid`` in its chain, which grows from 718 to 722 flops. The full
-queue is decoded from the count registers of ``msg_asm``'s frame queue and
-joined with ``frame_strobe_q`` and ``ctl_enable``, and the count's
-next-state logic and its open-frame decode follow. Three AND gates take the
-skid register's bits 62 to 64 with the open-frame decode and drive the 12
-data pins of the FIFO entries that those bits drove.
+``skid_valid`` in its chain, which grows from 718 to 722 flops. An inverter
+of the count's bit 3 (``link_room``) is joined with ``frame_strobe_q`` and
+``ctl_enable`` into ``frame_queued``, and the count's next-state logic and
+its open-frame decode follow. Three AND gates take the skid register's bits
+62 to 64 with the open-frame decode and drive the 12 data pins of the FIFO
+entries that those bits drove.
 
 In the lanes, the 101 pins that read the 48 ``zone_rotation`` registers are
 tied to 0 from 16 tie cells, two a lane, each within the fanout limit. The
@@ -2596,6 +2617,37 @@ subtraction then passes the renumbered cluster unchanged. The registers
 stay in their chains and load at every zone start, read by nothing else.
 These cells, like the reset stages, take only sites with no other net's
 wire over their bodies.
+
+Frame queue
+~~~~~~~~~~~
+
+The frame queue's part of the ECO script runs after the descriptor input's
+and before the lanes'. It takes 76 cells, 18 of them scan flops: the 16
+flops of ``entry_high`` and bit 3 of ``write_index`` and ``read_index``.
+Each ``entry_high`` flop targets its twin in the first bank, and the new
+gate ``u_gate_push_high`` targets ``u_gate_push``. The cells are placed by
+the rule of section Placement. They do not take the clear bodies of the
+reset stages, the descriptor input and the lanes, because with that rule one
+flop went 237 um from its twin.
+
+``u_gate_push_high`` taps ``clknet_leaf_11_clk_core``, the tree net one
+buffer above the first bank gate's clock, and drives two ``sg13g2_buf_4``
+leaf buffers of eight flops each. A copy of the first bank's inverter pair
+would put the new flops about 0.2 ns after B0's latest ``clk_core`` sink,
+and leaf buffers on the first bank gate's own net still 0.05 ns after it.
+Each pointer's bit 3 goes beside its bit 2, on the nearest leaf of the
+pointers' gate ``u_gate_move`` with a free load. The 18 flops arrive at 2.16
+to 2.28 ns at the slow corner, inside B0's window of 0.770 to 2.328 ns.
+
+The other cells are the second bank's write decode and data multiplexers,
+the pointers' next-state logic, the second bank's head multiplexers and the
+choice of bank by ``read_index[3]``, which drives the loads of the first
+bank's head, the new enables of both bank gates, and the buffers of the
+reset and ``scan_en`` loads. B0's strobe gate, which joins
+``frame_strobe_q``, ``ctl_enable`` and the queue's room, takes its room from
+``link_room`` instead of from the count of ``msg_frames``. The 18 flops
+follow ``write_index[2]`` in its chain, nearest first, and chain 2 grows
+from 718 to 736 flops.
 
 Sign-off of ECO 1
 ~~~~~~~~~~~~~~~~~
@@ -2607,13 +2659,17 @@ which has no signal pin, nor a tapped net's driver, which keeps its place
 and input, and it fails on an exception that matches no change. Its
 exceptions are therefore the cells that the tree gains (the 17 flops, the
 two gates and the two leaf buffers of the zone limit, the three third reset
-stages and the four count flops), each group with its reason, and the
-removed fill is listed by the ECO and compared with both DEFs by the ECO
-report. Its own goals are no start cell moved, removed or resized, at most
-250 cells added, and at most 330 nets routed again, the new nets and the B0
-nets whose pins change. The zone limit routes 181 nets again, the reset
-stages 35, the descriptor input 39 (26 new and 13 of B0's) and the lanes 64
-(16 new and the 48 ``zone_rotation`` nets), 319 in all, so the cap is 330.
+stages, the four count flops, and the frame queue's 18 flops, its gate and
+its two leaf buffers), each group with its reason, and the removed fill is
+listed by the ECO and compared with both DEFs by the ECO report. Its own
+goals are no start cell moved, removed or resized, at most 250 cells added,
+and at most 430 nets routed again, the new nets and the B0 nets whose pins
+change. The ECO adds 242 cells (115 of the patch, 10 of the reset stages,
+25 of the descriptor input, 76 of the frame queue and 16 tie cells) and 242
+nets, and routes 173 nets of B0 again, by its own count. The zone limit
+routes 181 nets again, the reset stages 35, the descriptor input and the
+frame queue 135 (101 new and 34 of B0's) and the lanes 64 (16 new and the 48
+``zone_rotation`` nets), 415 in all, so the cap is 430.
 The project's own checks run on ECO 1 as
 on B0, and its final netlist is proved equal to the changed RTL. A0, A1 and
 B0 stay as released.

@@ -986,48 +986,70 @@ directed runs. ``eco1_limits`` and ``eco1_resets`` read
        permutation with the first DL zone's renumbering and carries the
        value of the same tone at ``DL_PermBase`` 0. Pilots, guards and DC
        equal those at ``DL_PermBase`` 0
+   * - ``eco1_frame_queue``
+     - directed
+     - a frame of 120 DL-MAP and 120 UL-MAP IEs, seven more strobes right
+       after its own (one accepted, six dropped), the one-word streams of
+       frames 2 to 5 waiting in the FIFO while the first frame is assembled,
+       a ninth strobe while frames 6 to 8 still await descriptors, and a
+       tenth strobe once buffer 0 is free. The zones of frames 1, 2 and 10
+       equal, tone for tone, their clean plays, ``FRAME_COUNTS`` reads 3
+       accepted and 7 dropped, ``STATUS.frame_dropped`` is set and
+       ``STATUS.desc_unknown`` is 0
+   * - ``eco1_queue_depth``
+     - directed
+     - the same first frames, then eight frames open on the link while
+       four ``desc_last`` words wait in the FIFO and the first frame is
+       assembled, so that ``msg_frames`` holds 13, and a strobe while eight
+       are open, which is dropped and not queued. ``msg_frames`` must reach
+       13, and a later frame equals its clean play
+   * - every run on the RTL
+     - directed
+     - an assertion that ``msg_frames`` never holds more than 13 frames and
+       takes no push while it holds 13
 
-``make eco1_lockstep`` plays, with the B0 RTL beside the ECO 1 RTL, the
-runs whose zones all have ``DL_PermBase`` 0 and that move no descriptor word
-with no frame open, and compares all eight outputs after each clock edge,
-excusing only the read data of ``ID`` and 0x16 from each such read's
-acknowledge to the next access. ``eco/eco1_lockstep.toml`` lists the runs
-it leaves out with their reasons, and the check prints them and fails on a
-name that is no run of the configuration. These are the runs of the new
-registers, every case-driven run and ``context_write``, whose zones with
-``DL_PermBase`` not 0 differ in their tones and in the timing after them,
-and the runs that move descriptor words with no frame open. ``make eco1_checks`` runs, on the ECO's
-final layout, the floorplan check against the start database's utilization,
-the spares check, the scan shift with the ECO's own chain listing, the
-clock and reset tree checks at both corners, the enable check, the
-four-state runs and the two-step equivalence proof. ``eco/eco1_report.py``
-compares the final DEF with B0's and fails on a start cell moved, removed or
-resized to another footprint, on a net of B0 routed again whose pins the
-ECO left, and on a difference between the removed fill and the ECO's list.
+``make eco1_lockstep`` plays, with the B0 RTL beside the ECO 1 RTL, the runs
+whose zones all have ``DL_PermBase`` 0, that move no descriptor word with no
+frame open and that give no strobe which B0 refuses, and compares all eight
+outputs after each clock edge, excusing only the read data of ``ID`` and
+0x16 from each such read's acknowledge to the next access.
+``eco/eco1_lockstep.toml`` lists the runs it leaves out with their reasons,
+and the check prints them and fails on a name that is no run of the
+configuration. These are the runs of the new registers, every case-driven
+run and ``context_write``, whose zones with ``DL_PermBase`` not 0 differ in
+their tones and in the timing after them, the runs that move descriptor
+words with no frame open, and the two runs of the frame queue. ``make
+eco1_checks`` runs, on the ECO's final layout, the floorplan check against
+the start database's utilization, the spares check, the scan shift with the
+ECO's own chain listing, the clock and reset tree checks at both corners,
+the enable check, the four-state runs and the two-step equivalence proof.
+``eco/eco1_report.py`` compares the final DEF with B0's and fails on a start
+cell moved, removed or resized to another footprint, on a net of B0 routed
+again whose pins the ECO left, and on a difference between the removed fill
+and the ECO's list.
 
 .. list-table::
    :header-rows: 1
 
    * - Check on ECO 1
-     - Result (run eco1-mends)
+     - Result (run @@FIG run@@)
    * - testbench runs, both testbenches and the extra runs
-     - 37 of 37 pass
+     - @@FIG benches@@
+   * - ``eco1_frame_queue``, ``eco1_queue_depth`` and the count of
+       ``msg_frames``
+     - @@FIG frame_queue_runs@@
    * - reset runs on the RTL, and ECO 1's sweeps on the final netlist
-     - 18 of 18 pass, and the three sweeps pass on the final netlist
+     - @@FIG reset_runs@@
    * - directed runs on the final netlist
-     - ``eco1_zone_abandon`` passes in 1,119 s, ``eco1_limit_reset`` in
-       29.7 s
+     - @@FIG netlist_runs@@
    * - lockstep with B0, ports
-     - 6 of 6 runs (31 of 37 left out), 604,459 compares, no mismatch,
-       168,359 excused after ``rst_core_n``
+     - @@FIG lockstep@@
    * - lines and branches
-     - 99.2% and 97.8% by ECO 1's own testbench
+     - @@FIG coverage@@
    * - mutants, all and control logic
-     - 93.3% and 95.0%: two survivors over all modules (``turbo`` of
-       ``enc_read_order`` stuck at 1, a row compare of a crossbar queue's
-       column gate), and in control logic B0's mutant 94
+     - @@FIG mutants@@
    * - zone cycles, lanes, handoff cycles, zone total
-     - 420, 8, 8 and 448, as for B0
+     - @@FIG workload@@
    * - faults planted in ``regs``
      - each of ten fails at least one run of the zone limit (run
        eco1-function)
@@ -1780,16 +1802,18 @@ leave the net unchecked without it.
 Open items
 ----------
 
-These items remain open after ECO 1's mends of the descriptor link and the
-cluster renumbering (run eco1-mends). Each names the run or section that
-holds its figures.
+These items remain open after ECO 1's mends of the descriptor link, the
+cluster renumbering and the frame queue (run @@FIG run@@). Each names the run
+or section that holds its figures.
 
 Errata of A0, A1 and B0
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A0, A1 and B0 keep the two faults of the function that ECO 1 mends, the
-descriptor words that move with no frame open and the renumbering with the
-offset of 13*``DL_PermBase``, with what the MAC and firmware do about them.
+A0, A1 and B0 keep the three faults of the function that ECO 1 mends, the
+descriptor words that move with no frame open, the renumbering with the
+offset of 13*``DL_PermBase`` and the frame queue that refuses a strobe while
+fewer than eight frames await descriptors, with what the MAC and firmware do
+about them.
 They also keep the four reset-domain hazards of their released RTL
 (entries ``zone_abort``, ``zone_registers``, ``tone_stream`` and
 ``register_acknowledge`` of the crossing check). Each needs a reset pin to
@@ -1816,17 +1840,19 @@ strobe pin capture and the message assembler's ``port_addr``, which changes
 in 69,661 of the workload's 69,882 core cycles. Their power is 0.75 mW (run
 b0-gating-signoff), and the specification gives the reason for each group
 (Riverside-DLMAP specification, section Clock gating of B0). ECO 1's 17
-zone-limit flops are all gated, and its four open frame count flops are not,
-so ECO 1 leaves 148 flops ungated at 0.79 mW (run eco1-mends).
+zone-limit flops and 18 frame queue flops are all gated, and its four open
+frame count flops are not, so ECO 1 leaves 148 flops ungated at
+@@FIG ungated_power@@ mW (run @@FIG run@@).
 
 Mutants and equivalence
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Mutants survive on A0 and A1 as in release 1.1, four of the 30 drawn over
 all modules, the most that the bar allows, and one of the 20 in control
-logic. On B0 and ECO 1 two and one survive, the same three. None of them
-changes a port in a run that keeps to the specification, so no test catches
-them (sections Coverage and mutants, Revision B0 and ECO 1 of B0).
+logic. On B0 two and one survive, and on ECO 1 @@FIG mutant_survivors@@.
+None of them changes a port in a run that keeps to the specification, so no
+test catches them (sections Coverage and mutants, Revision B0 and ECO 1 of
+B0).
 
 One of the 33,146 compare points of the sign-off's rtl check of A0, the
 next state of ``u_msg_asm.u_prefix.slots[0]``, is not proved. Its solver
@@ -1869,52 +1895,65 @@ routed-database ECO lifts the disable and repairs those paths (run b0-eco).
 ECO 1
 ~~~~~
 
-ECO 1's frozen comparison excepts the 28 cells that the clock tree gains
+ECO 1's frozen comparison excepts the 49 cells that the clock tree gains
 (the zone limit's 17 flops, 2 gates and 2 leaf buffers, the 3 third reset
-stages and the 4 flops of the open frame count), not the removed fill and
-the
-drivers of the tapped clock nets as its plan asked. The frozen check reports
-neither fill, which has no signal pin, nor a driver that keeps its place and
-input, and it fails on an exception that matches no change. The ECO lists
-the 867 fill cells it removed, and its report compares them with both DEFs
-(design review row E5, runs eco1-layout, eco1-signoff, eco1-resets and
-eco1-mends).
+stages, the 4 flops of the open frame count, and the frame queue's 18 flops,
+gate and 2 leaf buffers), not the removed fill and the drivers of the tapped
+clock nets as its plan asked. The frozen check reports neither fill, which
+has no signal pin, nor a driver that keeps its place and input, and it fails
+on an exception that matches no change. The ECO lists the
+@@FIG fill_removed@@ fill cells it removed, and its report compares them
+with both DEFs (design review row E5, runs eco1-layout, eco1-signoff,
+eco1-resets, eco1-mends and @@FIG run@@).
 
 ECO 1 taps one load of a core reset leaf through a head buffer and three
 group buffers, so the core reset tree is two levels deeper at the new flops
 (depth 6, insertion 1.812 ns against 1.406 ns, recovery +4.867 ns). The
-block's worst hold is now +0.057 ns (shift mode, fast corner), on the scan
-path from the IFFT domain's third reset stage to
-``u_read_side.subcarrier[8]``. The third stage took the nearest IFFT leaf
-with a free load, so the path crosses from one leaf to another. Before the
-reset stages it was +0.084 ns, and B0's worst is +0.099 ns (runs
-eco1-layout, eco1-signoff, eco1-resets and eco1-mends).
+block's worst hold is @@FIG worst_hold@@ (shift mode, fast corner, run
+@@FIG run@@), and B0's worst is +0.099 ns. The IFFT domain's third reset
+stage took the nearest IFFT leaf with a free load, so its scan path to
+``u_read_side.subcarrier[8]`` crosses from one leaf to another. That path
+held the worst hold of run eco1-mends at +0.057 ns, against +0.084 ns before
+the reset stages (runs eco1-layout, eco1-signoff, eco1-resets and
+eco1-mends).
 
-The lockstep of ECO 1 with B0 plays 6 of its 37 runs, 604,459 compares,
-against 23 runs and 6,081,518 compares before the mends, because every
-case-driven run has a zone with ``DL_PermBase`` not 0 and ECO 1's tones then
-differ by design. It compares no case-driven run, and its tone streams come
-from empty frames alone. The directed runs of the descriptor link compare
-each zone with the same frames played on the same RTL without the stray
-words, so a fault common to both plays is left to the case-driven runs.
-They find the window only where a word waits in the FIFO: on the RTL before
-the mend a stray word failed with the next strobe up to about 64 core cycles
-after the frame's last word and passed from 70, so their points past that,
-and the points in the strobe's own cycle or with the assembler idle, pass
-either way. ``eco1_permbase`` checks each data tone against its place at
-``DL_PermBase`` 0 and the testbench's reading of the permutation, and not
-the pilots' signs against the pilot sequence.
+The lockstep of ECO 1 with B0 plays @@FIG lockstep_runs@@ of its 39 runs,
+@@FIG lockstep_compares@@ compares, against 23 runs and 6,081,518 compares
+before the mends, because every case-driven run has a zone with
+``DL_PermBase`` not 0 and ECO 1's tones then differ by design. It compares
+no case-driven run, and its tone streams come from empty frames alone. The
+directed runs of the descriptor link compare each zone with the same frames
+played on the same RTL without the stray words, so a fault common to both
+plays is left to the case-driven runs. They find the window only where a
+word waits in the FIFO: on the RTL before the mend a stray word failed with
+the next strobe up to about 64 core cycles after the frame's last word and
+passed from 70, so their points past that, and the points in the strobe's
+own cycle or with the assembler idle, pass either way. ``eco1_permbase``
+checks each data tone against its place at ``DL_PermBase`` 0 and the
+testbench's reading of the permutation, and not the pilots' signs against
+the pilot sequence.
+
+The bound of 13 frames in ``msg_frames`` rests on the reasoning of the
+specification (section ECO 1 of B0) and on the directed testbench's
+assertion, not on a formal proof. The assertion reads the count by its
+hierarchical name, so it holds in the RTL runs of that testbench alone, and
+only ``eco1_queue_depth`` takes the count to 13. The case-driven runs, the
+final netlist runs and the lockstep do not check it. The two runs of the
+frame queue compare each zone with a clean play on the same RTL, so a fault
+common to both plays is left to the case-driven runs. Neither run gives a
+strobe in the port cycle of the ``desc_last`` that ends one of eight open
+frames, which ECO 1 counts as dropped.
 
 ECO 1's holds of the reset stages are not bypassed in ``shift`` mode, where
 they follow the second stages' scan data and no port is read. Its lockstep
 with B0 excuses the tone stream to the third ``clk_ifft`` edge after
 ``rst_core_n`` falls, the tone word while neither design offers a tone until
 the next tone, and the register port until the first access after the
-release. Most of the 378,867 excused comparisons are idle tone words. The
-forced-value runs reach into the RTL's hierarchy and are not played on the
-final netlist, which plays the three sweeps ``reset_reg_commit``,
-``core_reset_access`` and ``ifft_reset_zone_end`` and the two reset runs of
-ECO 1's directed testbench.
+release. Most of the @@FIG lockstep_excused@@ excused comparisons are idle
+tone words. The forced-value runs reach into the RTL's hierarchy and are not
+played on the final netlist, which plays the three sweeps
+``reset_reg_commit``, ``core_reset_access`` and ``ifft_reset_zone_end`` and
+the two reset runs of ECO 1's directed testbench.
 
 Hand-off views
 ~~~~~~~~~~~~~~

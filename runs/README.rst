@@ -15,7 +15,7 @@ shows the region of ECO 1 with its added cells lit, drawn by
 ``flow/picture_region.tcl`` (``make eco1_picture``). ``layout.png`` is shown
 in record closure-a0, ``layout-b0.png`` in b0-gating-signoff and b0-vs-a0,
 and ``layout-eco1.png`` in eco1-layout. ``layout-whole.png``, ECO 1's final
-layout of run eco1-mends, is shown at the top of the README.
+layout of run eco1-queue, is shown at the top of the README.
 
 Each run that decided something has a record here, and ``signoff.csv``
 holds the recorded figures of all four revisions, against which sign-off's
@@ -394,3 +394,15 @@ record check compares.
      - 0
      - 2,219,815
      - ``eco1-mends.rst``
+   * - eco1-queue
+     - f7e1d34
+     - ECO 1's mend of the frame queue on B0's routed database: 242 cells,
+       414 nets routed again, equivalence with the changed RTL, whole
+       sign-off PASS, every own check of ECO 1
+     - +0.099
+     - 0.00
+     - +0.057
+     -
+     - 0
+     - 2,221,786
+     - ``eco1-queue.rst``

@@ -63,19 +63,19 @@ dlmap_b0_eco1,bench_handoff_cycles,8
 dlmap_b0_eco1,bench_lanes,8
 dlmap_b0_eco1,bench_zone_cycles,420
 dlmap_b0_eco1,bench_zone_total_cycles,448
-dlmap_b0_eco1,cell_area_um2,1.14359e+06
+dlmap_b0_eco1,cell_area_um2,1.14556e+06
 dlmap_b0_eco1,core_area_um2,3.13365e+06
 dlmap_b0_eco1,die_area_um2,3.21331e+06
 dlmap_b0_eco1,die_aspect,1.61641
-dlmap_b0_eco1,excepted_endpoints,5520
+dlmap_b0_eco1,excepted_endpoints,5558
 dlmap_b0_eco1,exceptions,15
 dlmap_b0_eco1,hold_slack_ns,0.056511
 dlmap_b0_eco1,max_delays_ns,47.692
 dlmap_b0_eco1,period_ns,7.692
-dlmap_b0_eco1,power_mw,9.80433
+dlmap_b0_eco1,power_mw,9.81581
 dlmap_b0_eco1,setup_slack_ns,0.099091
-dlmap_b0_eco1,synth_cells,45864
-dlmap_b0_eco1,timed_endpoints,37219
-dlmap_b0_eco1,wire_length_um,4.65379e+06
+dlmap_b0_eco1,synth_cells,46070
+dlmap_b0_eco1,timed_endpoints,37311
+dlmap_b0_eco1,wire_length_um,4.66232e+06
 dlmap_b0_eco1,zone_lane_cycles,3360
 dlmap_b0_eco1,zone_total_cycles,448
