@@ -541,8 +541,9 @@ or run that covers the fault. Runs are those of the top-level testbench
        descriptor FIFO, a ninth strobe found ``msg_frames`` holding eight
        frames, only three of which awaited descriptors, and was dropped
        without being queued. The tenth frame then carried the ninth frame's
-       IE and none of its own: 476 of its 4,096 tones were wrong (472 in
-       A0).
+       IE and none of its own (461 of its 4,096 tones differ in
+       ``eco1_frame_queue`` on ECO 1's RTL before the mend, run
+       eco1-queue).
      - serious
      - In ECO 1, ``msg_asm`` queues a strobe while ``desc_in`` counts fewer
        than eight frames open on the link, and ``msg_frames`` has 16 entries
@@ -550,7 +551,7 @@ or run that covers the fault. Runs are those of the top-level testbench
        keep the fault as an erratum, and the MAC gives at most eight strobes
        after a ``STATUS`` read that shows ``assembling`` at 0.
      - ``eco1_frame_queue``, ``eco1_queue_depth`` and the directed
-       testbench's assertion on the count of ``msg_frames`` (run @@FIG run@@)
+       testbench's assertion on the count of ``msg_frames`` (run eco1-queue)
 
 Figures that the review checked and found consistent: macro areas (1.076 mm2
 from the kit's LEF), the 3,360-tone zone and the bank addressing, coded and

@@ -220,7 +220,7 @@ Power by corner
 
 The tables give the workload's power at each corner, from sign-off's power
 and IR checks run at that corner with its Liberty files and extracted
-parasitics (run power-corners, and run eco1-mends for ECO 1). The activity
+parasitics (run power-corners, and run eco1-queue for ECO 1). The activity
 is the same at every corner,
 because the workload is simulated without cell delays, and glitch power is
 left out. The block has one supply, so ``VDD`` and ``VSS`` each carry the
@@ -379,31 +379,31 @@ revision. ``make power_corners`` writes each table as
    * - ``slow_1p08V_125C``
      - 1.08
      - 5.21
-     - 2.90
+     - 2.91
      - 0.075
-     - 8.18
-     - 0.897
-     - 7.58
+     - 8.19
+     - 0.896
+     - 7.59
      - 69.2
      - 0.08
    * - ``typ_1p20V_25C``
      - 1.20
      - 6.38
-     - 3.41
+     - 3.42
      - 0.016
-     - 9.80
+     - 9.82
      - 0.994
-     - 8.17
-     - 13.6
+     - 8.18
+     - 13.7
      - 0.08
    * - ``fast_1p32V_m40C``
      - 1.32
      - 7.94
-     - 3.94
+     - 3.95
      - 0.037
-     - 11.92
+     - 11.93
      - 1.308
-     - 9.03
+     - 9.04
      - 28.2
      - 0.08
 
@@ -618,7 +618,7 @@ all three.
        of the next four frames wait in the FIFO and three more frames await
        descriptors. The ninth strobe is refused, and the tenth, given once a
        buffer is free, goes on air with the ninth frame's UL-MAP IE and none
-       of its own (472 of its 4,096 tones differ in A0).
+       of its own.
      - The MAC counts its frame strobes from the rise of ``reg_req`` for the
        last ``STATUS`` read that returned ``assembling`` at 0, and gives no
        strobe that would take the count past eight. The queue is empty while
@@ -854,5 +854,5 @@ that count the open frames follow ``u_desc_in.skid_valid`` in chain 0
 those six chains must be made again from ECO 1's netlist; the other 10
 chains keep B0's lengths and order. The limit and the flag hold their value
 through ``rst_ifft_n`` and ``rst_reg_n`` and clear on ``rst_core_n``. The
-power on the workload is @@FIG power@@ mW, against B0's 9.74 mW, and the
+power on the workload is 9.82 mW, against B0's 9.74 mW, and the
 spare clusters stay unused for a metal-only fix after tapeout.

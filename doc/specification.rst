@@ -2513,8 +2513,9 @@ Scan, reset and routing
 The 17 flops are stitched into the ``clk_core`` chain that passes the
 ``u_regs`` flop nearest to them: they go in after that flop, in order of
 location, and the flop's old successor follows the last of them. The ECO
-then walks every chain and writes its own listing, in which one chain grows
-from 718 to 735 flops and the others keep B0's 718 or 719.
+then walks every chain and writes its own listing, in which that chain
+grows from 718 to 735 flops. The flops of the other parts lengthen five more
+chains, as the sections below give, and the other ten keep B0's lengths.
 
 Every reset leaf of the tree that resets ``u_regs`` drives 8 loads near the
 register block, so the patch's 19 reset loads take one load of the nearest
@@ -2626,9 +2627,9 @@ and before the lanes'. It takes 76 cells, 18 of them scan flops: the 16
 flops of ``entry_high`` and bit 3 of ``write_index`` and ``read_index``.
 Each ``entry_high`` flop targets its twin in the first bank, and the new
 gate ``u_gate_push_high`` targets ``u_gate_push``. The cells are placed by
-the rule of section Placement. They do not take the clear bodies of the
-reset stages, the descriptor input and the lanes, because with that rule one
-flop went 237 um from its twin.
+the rule of section Placement, without the clear bodies that the reset
+stages, the descriptor input and the lanes take, since no such site lies near
+the first bank.
 
 ``u_gate_push_high`` taps ``clknet_leaf_11_clk_core``, the tree net one
 buffer above the first bank gate's clock, and drives two ``sg13g2_buf_4``

@@ -1003,10 +1003,12 @@ directed runs. ``eco1_limits`` and ``eco1_resets`` read
        assembled, so that ``msg_frames`` holds 13, and a strobe while eight
        are open, which is dropped and not queued. ``msg_frames`` must reach
        13, and a later frame equals its clean play
-   * - every run on the RTL
+   * - every run of ``make eco1_benches``
      - directed
-     - an assertion that ``msg_frames`` never holds more than 13 frames and
-       takes no push while it holds 13
+     - with ``DLMAP_PROBES`` defined, an assertion that ``msg_frames`` never
+       holds more than 13 frames and takes no push while it holds 13, and in
+       ``eco1_queue_depth`` that it reaches 13. Sign-off's runs of the same
+       testbench leave these out, since they read the RTL's hierarchy
 
 ``make eco1_lockstep`` plays, with the B0 RTL beside the ECO 1 RTL, the runs
 whose zones all have ``DL_PermBase`` 0, that move no descriptor word with no
@@ -1032,24 +1034,34 @@ and the ECO's list.
    :header-rows: 1
 
    * - Check on ECO 1
-     - Result (run @@FIG run@@)
+     - Result (run eco1-queue)
    * - testbench runs, both testbenches and the extra runs
-     - @@FIG benches@@
+     - 39 of 39 pass
    * - ``eco1_frame_queue``, ``eco1_queue_depth`` and the count of
        ``msg_frames``
-     - @@FIG frame_queue_runs@@
+     - both pass, ``msg_frames`` holding 9 and 13 frames at most; with a
+       bound of 9 in a scratch copy the check fails ``eco1_queue_depth``,
+       and on the RTL before the mend ``eco1_frame_queue`` fails with 461
+       tones of the last zone wrong
    * - reset runs on the RTL, and ECO 1's sweeps on the final netlist
-     - @@FIG reset_runs@@
+     - 18 of 18 pass, and the three sweeps pass on the final netlist
+       (``ifft_reset_zone_end`` in 732.5 s)
    * - directed runs on the final netlist
-     - @@FIG netlist_runs@@
+     - ``eco1_zone_abandon`` passes in 971.8 s, ``eco1_limit_reset`` in
+       30.4 s
    * - lockstep with B0, ports
-     - @@FIG lockstep@@
+     - 6 of 6 runs (33 of 39 left out), 604,459 compares, no mismatch,
+       168,359 excused after ``rst_core_n``
    * - lines and branches
-     - @@FIG coverage@@
+     - 99.2% and 97.8% by ECO 1's own testbench, 99.4% and 98.1% with
+       the extra runs
    * - mutants, all and control logic
-     - @@FIG mutants@@
+     - 93.3% and 95.0%: two survivors over all modules (``turbo`` of
+       ``enc_read_order`` stuck at 1, a row compare of a crossbar queue's
+       column gate), and in control logic mutant 95, B0's mutant 94
+       (``column`` of ``enc_read_order`` never reset)
    * - zone cycles, lanes, handoff cycles, zone total
-     - @@FIG workload@@
+     - 420, 8, 8 and 448, as for B0
    * - faults planted in ``regs``
      - each of ten fails at least one run of the zone limit (run
        eco1-function)
@@ -1137,7 +1149,7 @@ are of (reset, source flop, destination) triples, so a bus counts once a bit.
      - 2,513
      - 2,513
      - 2,442
-     - 2,562
+     - 2,508
    * - ``encoder_datapath``
      - rst_core_n
      - held
@@ -1263,7 +1275,7 @@ are of (reset, source flop, destination) triples, so a bus counts once a bit.
      - 92,606
      - 92,606
      - 92,085
-     - 47,941
+     - 47,887
    * - by class
      -
      - hazard
@@ -1277,7 +1289,7 @@ are of (reset, source flop, destination) triples, so a bus counts once a bit.
      - 48,345
      - 48,345
      - 48,068
-     - 47,835
+     - 47,781
    * - by reset
      -
      - ``rst_ifft_n``
@@ -1294,9 +1306,10 @@ are of (reset, source flop, destination) triples, so a bus counts once a bit.
      - 3
 
 The counts of A0, A1 and B0 come from run reset-crossings and ECO 1's from
-its layout of run eco1-mends, in which the descriptor link's masked FIFO
-entries join ``message_assembly`` and the tied renumbering leaves
-``zone_sweep`` 216 crossings fewer. The four hazards of A0, A1 and B0 are the errata of the integration notes
+its layout of run eco1-queue. The descriptor link's masked FIFO entries join
+``message_assembly``, the strobe's room no longer comes from the frame
+queue's count, which takes 54 crossings out of it, and the tied renumbering
+leaves ``zone_sweep`` 216 crossings fewer. The four hazards of A0, A1 and B0 are the errata of the integration notes
 (Riverside-DLMAP integration notes, section Errata of the released
 revisions). In ECO 1 the zone sweep, the read side and the acknowledge
 synchronizer are cleared on edges of their own clocks, so those crossings
@@ -1803,7 +1816,7 @@ Open items
 ----------
 
 These items remain open after ECO 1's mends of the descriptor link, the
-cluster renumbering and the frame queue (run @@FIG run@@). Each names the run
+cluster renumbering and the frame queue (run eco1-queue). Each names the run
 or section that holds its figures.
 
 Errata of A0, A1 and B0
@@ -1842,14 +1855,14 @@ b0-gating-signoff), and the specification gives the reason for each group
 (Riverside-DLMAP specification, section Clock gating of B0). ECO 1's 17
 zone-limit flops and 18 frame queue flops are all gated, and its four open
 frame count flops are not, so ECO 1 leaves 148 flops ungated at
-@@FIG ungated_power@@ mW (run @@FIG run@@).
+0.79 mW (run eco1-queue).
 
 Mutants and equivalence
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Mutants survive on A0 and A1 as in release 1.1, four of the 30 drawn over
 all modules, the most that the bar allows, and one of the 20 in control
-logic. On B0 two and one survive, and on ECO 1 @@FIG mutant_survivors@@.
+logic. On B0 two and one survive, and on ECO 1 the same three.
 None of them changes a port in a run that keeps to the specification, so no
 test catches them (sections Coverage and mutants, Revision B0 and ECO 1 of
 B0).
@@ -1902,23 +1915,24 @@ gate and 2 leaf buffers), not the removed fill and the drivers of the tapped
 clock nets as its plan asked. The frozen check reports neither fill, which
 has no signal pin, nor a driver that keeps its place and input, and it fails
 on an exception that matches no change. The ECO lists the
-@@FIG fill_removed@@ fill cells it removed, and its report compares them
+1,436 fill cells it removed, and its report compares them
 with both DEFs (design review row E5, runs eco1-layout, eco1-signoff,
-eco1-resets, eco1-mends and @@FIG run@@).
+eco1-resets, eco1-mends and eco1-queue).
 
 ECO 1 taps one load of a core reset leaf through a head buffer and three
-group buffers, so the core reset tree is two levels deeper at the new flops
-(depth 6, insertion 1.812 ns against 1.406 ns, recovery +4.867 ns). The
-block's worst hold is @@FIG worst_hold@@ (shift mode, fast corner, run
-@@FIG run@@), and B0's worst is +0.099 ns. The IFFT domain's third reset
-stage took the nearest IFFT leaf with a free load, so its scan path to
-``u_read_side.subcarrier[8]`` crosses from one leaf to another. That path
-held the worst hold of run eco1-mends at +0.057 ns, against +0.084 ns before
-the reset stages (runs eco1-layout, eco1-signoff, eco1-resets and
-eco1-mends).
+group buffers, and the frame queue's flops take buffers of their own, so the
+core reset tree is two levels deeper at the new flops (depth 6, insertion
+1.992 ns against 1.406 ns, recovery +4.691 ns, run eco1-queue). The
+block's worst hold is +0.057 ns (shift mode, fast corner, run eco1-queue),
+against B0's +0.099 ns, on the scan path from the IFFT domain's third reset
+stage to ``u_read_side.subcarrier[8]``. The third stage took the nearest
+IFFT leaf with a free load, so the path crosses from one leaf to another.
+Before the reset stages it was +0.084 ns (runs eco1-layout, eco1-signoff,
+eco1-resets and eco1-mends). The frame queue's scan path from
+``entry_high[8]`` to ``read_index[3]`` follows at +0.071 ns.
 
-The lockstep of ECO 1 with B0 plays @@FIG lockstep_runs@@ of its 39 runs,
-@@FIG lockstep_compares@@ compares, against 23 runs and 6,081,518 compares
+The lockstep of ECO 1 with B0 plays 6 of its 39 runs,
+604,459 compares, against 23 runs and 6,081,518 compares
 before the mends, because every case-driven run has a zone with
 ``DL_PermBase`` not 0 and ECO 1's tones then differ by design. It compares
 no case-driven run, and its tone streams come from empty frames alone. The
@@ -1936,9 +1950,12 @@ the pilot sequence.
 The bound of 13 frames in ``msg_frames`` rests on the reasoning of the
 specification (section ECO 1 of B0) and on the directed testbench's
 assertion, not on a formal proof. The assertion reads the count by its
-hierarchical name, so it holds in the RTL runs of that testbench alone, and
-only ``eco1_queue_depth`` takes the count to 13. The case-driven runs, the
-final netlist runs and the lockstep do not check it. The two runs of the
+hierarchical name, so it holds only in the project's own RTL runs of that
+testbench (``make eco1_benches``), and only ``eco1_queue_depth`` takes the
+count to 13. Sign-off's runs, the case-driven runs, the final netlist runs
+and the lockstep do not check it, and without the count check
+``eco1_queue_depth`` passes on the RTL before the mend as well, whose
+refused strobes leave no words to pair wrongly in that run. The two runs of the
 frame queue compare each zone with a clean play on the same RTL, so a fault
 common to both plays is left to the case-driven runs. Neither run gives a
 strobe in the port cycle of the ``desc_last`` that ends one of eight open
@@ -1949,7 +1966,7 @@ they follow the second stages' scan data and no port is read. Its lockstep
 with B0 excuses the tone stream to the third ``clk_ifft`` edge after
 ``rst_core_n`` falls, the tone word while neither design offers a tone until
 the next tone, and the register port until the first access after the
-release. Most of the @@FIG lockstep_excused@@ excused comparisons are idle
+release. Most of the 168,359 excused comparisons are idle
 tone words. The forced-value runs reach into the RTL's hierarchy and are not
 played on the final netlist, which plays the three sweeps
 ``reset_reg_commit``, ``core_reset_access`` and ``ifft_reset_zone_end`` and
