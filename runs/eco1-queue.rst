@@ -227,3 +227,10 @@ views). B0 is the layout built from the committed files on this machine,
 not compared with release 1.6's DEF, and A0 and A1 were not rebuilt outside
 CI. The bound of 13 frames is not proved: it rests on the reasoning of the
 specification and on the depth check, which sign-off's runs leave out.
+
+CI on a clean clone of commit 275ff99 passed in 4,060 s alone on the
+machine, against 3,783 s for c689eec. It built A0, A1, B0 and ECO 1 again and
+passed every check of its lanes (39 of 39 ECO 1 testbench runs, the lockstep
+as above, 47,896 reset crossings), ECO 1's current density with both probes,
+the antenna figures of all four LEF views on 203 signal pins each and the 24
+timing views (worst difference 3.5 ps).
