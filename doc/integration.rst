@@ -814,7 +814,7 @@ chip's floorplan and its routes to the block stay as for B0. Its LEF view
 has B0's size and the same pins, and differs only in the obstructions over
 the core. The GDS, netlist, SPEF and timing views are ECO 1's own (``make
 handoff`` writes them under ``build/handoff/eco1``), since 242 cells and
-415 nets were added or routed again inside the block.
+414 nets were added or routed again inside the block.
 
 The ports, their timing and the modes are those of B0. The behaviour at the
 ports is B0's apart from the read data of two registers, the port cycles

@@ -2670,7 +2670,7 @@ change. The ECO adds 242 cells (115 of the patch, 10 of the reset stages,
 nets, and routes 173 nets of B0 again, by its own count. The zone limit
 routes 181 nets again, the reset stages 35, the descriptor input and the
 frame queue 135 (101 new and 34 of B0's) and the lanes 64 (16 new and the 48
-``zone_rotation`` nets), 415 in all, so the cap is 430.
-The project's own checks run on ECO 1 as
+``zone_rotation`` nets), 415 in all, so the cap is 430. Sign-off counts 414
+(run eco1-queue). The project's own checks run on ECO 1 as
 on B0, and its final netlist is proved equal to the changed RTL. A0, A1 and
 B0 stay as released.
